@@ -104,7 +104,7 @@ Bank 0 holds template bytes 0 to 63 and bank 1 bytes 64 to 127, macro w of a ban
    * - 4
      - the issue stage drives ``rd_read`` (one bit a bank) and ``rd_template``, and the four macros of that bank are enabled
    * - 5
-     - macro outputs of both banks go through the 2:1 bank mux into the 512-bit header register, and the header builder takes the template checksum from the bank mux output
+     - macro outputs of both banks go through the 2:1 bank mux into the 512-bit header register
    * - 6
      - ``rd_data`` holds the half, byte k on bits 8k+7:8k
 
@@ -150,7 +150,10 @@ Resets
 
 Both resets are synchronous and active low, and only control state has a reset.
 Data registers (table pipeline, request copies, header register, staging) have none.
-Every clock gate is held open while its domain's reset is low, so gated registers with a reset value see their reset even with their enable low.
+Each unit registers the reset of its domain and uses that copy for its registers and for the reset term of its clock gates, so no gate enable starts at a reset port.
+Every clock gate is held open while that copy is low, so gated registers with a reset value see their reset even with their enable low.
+The control side therefore enters and leaves ``rst_n`` one ``clk`` cycle after the port, well inside the four ``clk_axi`` cycles of the shortest reset.
+The ``axil_*`` readies and valids take ``rst_axi_n`` directly, so they are low from the first reset cycle.
 The staging register keeps an explicit load enable on the data side as well, because its gate is open during ``rst_n``.
 
 .. list-table:: What each reset does to the control side
@@ -193,7 +196,8 @@ The pipeline must pulse ``packet_done`` once for every ``in_packet``, dropped an
 Clock gating
 ------------
 
-The gates are ``enc_clock_gate``, a wrapper of the kit's ``ICGx1_ASAP7_75t_R`` with ``test_mode`` on SE and the domain's reset forcing ENA.
+The gates are ``enc_clock_gate``, a wrapper of the kit's ``ICGx1_ASAP7_75t_R`` with ``test_mode`` on SE and the unit's registered reset forcing ENA.
+Every enable below comes from flops through a few gates, because the gate's clock pin is about 240 ps ahead of the flops after the clock tree.
 
 .. list-table:: Gated groups
    :header-rows: 1
@@ -215,7 +219,7 @@ The gates are ``enc_clock_gate``, a wrapper of the kit's ``ICGx1_ASAP7_75t_R`` w
      - request taken
    * - ``enc_axi_slave``
      - request registers
-     - transaction taken
+     - slave free to take a transaction (no request, no response, core idle and out of reset), so the AXI valid inputs stay off the enable
    * - ``enc_header_cache``
      - staging register
      - staging write

@@ -49,12 +49,12 @@ None of the three spare cycles allowed by the specification is used.
    * - 5
      - header read
      - ``enc_header_cache``, ``enc_rotator``, ``enc_header_build``
-     - macro output and bank mux, entry read, payload rotate by 32, 16 and 8 bytes, IPv4 field sum, lane decode, template checksum select
-     - template half, coarse-rotated beat, field values, lane vectors and the template checksum
+     - macro output and bank mux, entry read, payload rotate by 32, 16 and 8 bytes, IPv4 field sum, lane decode
+     - template half, coarse-rotated beat, field values and lane vectors
    * - 6
      - header build
      - ``enc_header_build``, ``enc_rotator``
-     - field writes, checksum, IPv6 fragment header, rotate by 4, 2 and 1 bytes
+     - template checksum select, field writes, checksum, IPv6 fragment header, rotate by 4, 2 and 1 bytes
      - built header half, rotated beat
    * - 7
      - merge
@@ -67,7 +67,8 @@ None of the three spare cycles allowed by the specification is used.
      - idle rules for the MAC port, statistics events
      - ``mac_*``
 
-The issued beat's fields travel with it from cycle 5 to cycle 7 in two ``enc_stage_reg`` registers, so every later stage sees the subport, header length, rotate amount and framing bits of its own beat.
+The issued beat's fields travel with it from cycle 5 to cycle 7, so every later stage sees the subport, header length, rotate amount and framing bits of its own beat.
+The header fields end at the header builder, which registers what it needs in cycle 5, so ``enc_stage_reg`` (cycle 6) and the stage register inside ``enc_merge`` (cycle 7) carry only the framing and lane-select fields (``lane_issue_t``).
 
 Input register and framing check
 --------------------------------
@@ -169,6 +170,7 @@ The last pick is kept one-hot, so the grant is a few gates deep, and the picked 
 Every pick creates exactly one output beat or pops one beat that gives no output, so nothing after the issue stage ever stalls.
 
 An engine keeps the packet's plan, the state of the frame it is cutting and the descriptor of the next output beat, all in registers.
+Its copy of the plan leaves out the first frame, the first descriptor and the drop bit, which are read from the queue head at the start beat only.
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +238,9 @@ Header read and header build
 The picked beat's template pointer and half go to the header cache in the issue cycle, and the template half arrives from the header register in cycle 6.
 In cycle 5 ``enc_header_build`` works out where the outer IP header and the tunnel length field fall inside the half being read, and sums the three new IPv4 fields with an end-around carry.
 It registers the positions as one-hot lane vectors rather than as numbers: a header-start vector in lane pairs, a lane vector for the tunnel length field, and a vector of the lanes that an IPv6 fragment header moves.
-With the same header-start decode it picks the template's checksum C out of the bank mux output and registers it, so that cycle 6 starts the checksum sum from flops instead of from a byte select across the half.
-Taking C from each bank's raw macro outputs instead, with the bank chosen last, was tried and loaded the macro outputs so much that placement put the checksum at -259 ps (run place-4), so the select stays behind the bank mux.
-The bank is selected after the byte select because the bank mux select reaches its last lanes through a fanout tree of about 420 ps.
+The template's checksum C is picked in cycle 6 from the header register with the registered header-start vector, the same select that finds the IPv6 Next Header, and the new checksum is summed from it in the same cycle.
+We keep the select out of cycle 5 because there it follows the macro read and the bank mux with its select fanout, and placement left that path at -162 ps (run place-5).
+Taking C from each bank's raw macro outputs instead loaded the macro outputs so much that placement gave -259 ps (run place-4).
 The header start is decoded in pairs because O is even, so a lane only ever meets field bytes of its own parity (an even lane can hold byte 2, 4, 6 or 10 of an IPv4 header, never byte 3).
 A profile with an odd O is illegal, and its header bytes come out wrong while the framing stays intact.
 In cycle 6 each lane takes the one field byte that its vector bits select, or the template byte, so no lane does arithmetic on positions.
@@ -251,7 +253,7 @@ In cycle 6 each lane takes the one field byte that its vector bits select, or th
    * - IPv4 total length, identification, flags and offset
      - every frame
    * - IPv4 checksum
-     - every frame, as ~(~C + S) where C and S are registered in cycle 5
+     - every frame, as ~(~C + S) where S is registered in cycle 5 and C is picked in cycle 6
    * - IPv6 payload length
      - every frame
    * - IPv6 Next Header 44 and the 8-byte fragment header
@@ -299,7 +301,7 @@ Output
 ------
 
 ``enc_output`` loads the merged beat into the ``mac_*`` registers.
-While no beat is issued, ``mac_valid``, ``mac_sop``, ``mac_eop`` and ``mac_err`` are low and the other outputs keep the last beat's values, because their registers are clock gated by the beat's valid bit.
+While no beat is issued, ``mac_valid``, ``mac_sop``, ``mac_eop`` and ``mac_err`` are low and the other outputs keep the last beat's values, because their registers load only with the beat's valid bit (``mac_data`` through a clock gate, ``mac_subport`` and ``mac_nbytes`` through a load enable).
 OUT_FRAMES, OUT_FRAGMENTS and ERRORED events are taken here, and every statistics event is registered once more in the top before it goes to the control block.
 
 Reset and clock gating
@@ -307,8 +309,33 @@ Reset and clock gating
 
 All flip-flops use a synchronous reset or none.
 Only valid bits, pointers, counts, engine modes, the round-robin pointer, ``mac_valid``, ``mac_sop``, ``mac_eop``, ``mac_err``, ``mac_subport`` and ``mac_nbytes`` are reset.
-Data registers are clock gated through ``enc_clock_gate``, with one gate on each queue entry's beat and plan, each residue, the input register, the issue register, each stage register and the header and field registers.
-The gate enable is the register's load condition, and ``test_mode`` reaches every gate.
+Every unit registers ``rst_n`` once and uses that copy for its own registers and for the reset term of its clock gates, so the whole unit leaves reset on one edge, one cycle after the port.
+A gate's clock pin sits far up the clock tree, about 240 ps ahead of the flops it feeds, so its enable must come from a flop through no more than a gate or two, and never from a port.
+The exceptions are the registers that must be low from the first reset cycle: ``tm_ready`` with the queue count behind it, and ``mac_valid``, ``mac_sop``, ``mac_eop``, ``mac_err``, ``mac_subport`` and ``mac_nbytes``.
+They take ``rst_n`` directly and sit behind no gate.
+
+Data registers are clock gated through ``enc_clock_gate``, and ``test_mode`` reaches every gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - gate enable
+   * - input register
+     - any ``tm_ready`` bit high (the registered ready, not the accept)
+   * - queue entry beat, queue entry plan
+     - write of that entry (input register valid and subport, write pointer), plan write to that slot
+   * - stage registers of cycles 6 and 7, merge register, coarse and fine rotator stages
+     - the registered valid bit of the stage before
+   * - field register, header register
+     - issued header beat, header beat in the stage before
+   * - residue of a subport
+     - registered issue valid, subport and pop or realign
+   * - ``mac_data``
+     - merge register valid
+
+The issue register has no gate and loads every cycle, because its load condition is the round-robin pick, which is too deep for a gate enable.
+The input register loads in every cycle in which some subport is ready, and ``in_valid`` alone says whether a beat was taken.
 After ``rst_n`` the queues are empty and every subport discards beats until a start beat.
 
 Throughput and skid depth

@@ -111,14 +111,22 @@ module enc_axi_slave (
     end
   end
 
-  // Request registers, loaded when a transaction is taken
+  // Request registers. They load in every cycle in which a transaction could
+  // be taken, so the gate enable comes from flops rather than from the AXI
+  // valid inputs. The core reads them only while the request is held, and
+  // then nothing can be taken.
   logic request_clock;
+  logic rst_axi_n_q;
+
+  always_ff @(posedge clk_axi) begin
+    rst_axi_n_q <= rst_axi_n;
+  end
 
   enc_clock_gate u_request_gate (
     .clk(clk_axi),
-    .enable(take_write | take_read),
+    .enable(can_take),
     .test_mode(test_mode),
-    .rst_n(rst_axi_n),
+    .rst_n(rst_axi_n_q),
     .gclk(request_clock)
   );
 

@@ -40,6 +40,15 @@ module enc_csr
   input  logic [31:0]                        hc_acc_rdata
 );
 
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   typedef enum logic [1:0] {
     IDLE,
     EXECUTE,
@@ -65,7 +74,7 @@ module enc_csr
     .clk(clk),
     .enable(take),
     .test_mode(test_mode),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .gclk(copy_clock)
   );
 
@@ -145,7 +154,7 @@ module enc_csr
   assign table_done = tt_acc_done | hc_acc_done;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       state <= IDLE;
       tt_acc_valid <= 1'b0;
       hc_acc_valid <= 1'b0;
@@ -211,12 +220,12 @@ module enc_csr
     .clk(clk),
     .enable(register_write & hit_ctrl),
     .test_mode(test_mode),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .gclk(ctrl_clock)
   );
 
   always_ff @(posedge ctrl_clock) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       ctrl_enable <= 1'b0;
     end else begin
       ctrl_enable <= copy_data[0];
@@ -235,14 +244,14 @@ module enc_csr
       .clk(clk),
       .enable(register_write && hit_profile && profile_index == 4'(p)),
       .test_mode(test_mode),
-      .rst_n(rst_n),
+      .rst_n(rst_n_q),
       .gclk(profile_clock)
     );
 
     profile_t profile;
 
     always_ff @(posedge profile_clock) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         profile <= '0;
       end else begin
         profile <= copy_data[PROFILE_BITS-1:0];

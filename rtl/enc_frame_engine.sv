@@ -34,13 +34,45 @@ module enc_frame_engine
   logic         dropping_q;
   logic         late_q;
   packet_plan_t plan_q;
+
+  // The packet copy keeps only the fields that go into the issued beats. The
+  // frame, the first descriptor and the drop bit are read from the head at
+  // the start beat and never from the copy.
+  typedef struct packed {
+    logic         frag;
+    logic         ipv6;
+    logic [6:0]   ip_offset;
+    logic [7:0]   later_hdr_len;
+    logic [13:0]  frag_size;
+    logic [7:0]   template_ptr;
+    logic [31:0]  ident;
+    logic         tlen_enable;
+    logic [7:0]   tlen_pos;
+    logic [15:0]  tlen_value;
+  } kept_plan_t;
+
+  kept_plan_t kept_q;
+
+  always_comb begin
+    plan_q = '0;
+    plan_q.frag = kept_q.frag;
+    plan_q.ipv6 = kept_q.ipv6;
+    plan_q.ip_offset = kept_q.ip_offset;
+    plan_q.later_hdr_len = kept_q.later_hdr_len;
+    plan_q.frag_size = kept_q.frag_size;
+    plan_q.template_ptr = kept_q.template_ptr;
+    plan_q.ident = kept_q.ident;
+    plan_q.tlen_enable = kept_q.tlen_enable;
+    plan_q.tlen_pos = kept_q.tlen_pos;
+    plan_q.tlen_value = kept_q.tlen_value;
+  end
   frame_state_t frame_q;
   beat_desc_t   desc_q;
 
   // Current packet, frame and beat. Only the fields that go into the issued
   // beat are read from frame and desc, the rest come from their sources.
-  packet_plan_t plan;
   /* verilator lint_off UNUSEDSIGNAL */
+  packet_plan_t plan;
   frame_state_t frame;
   beat_desc_t   desc;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -213,7 +245,16 @@ module enc_frame_engine
 
   always_ff @(posedge clk) begin
     if (picked && (active_q || start_send)) begin
-      plan_q <= plan;
+      kept_q.frag <= plan.frag;
+      kept_q.ipv6 <= plan.ipv6;
+      kept_q.ip_offset <= plan.ip_offset;
+      kept_q.later_hdr_len <= plan.later_hdr_len;
+      kept_q.frag_size <= plan.frag_size;
+      kept_q.template_ptr <= plan.template_ptr;
+      kept_q.ident <= plan.ident;
+      kept_q.tlen_enable <= plan.tlen_enable;
+      kept_q.tlen_pos <= plan.tlen_pos;
+      kept_q.tlen_value <= plan.tlen_value;
       frame_q <= frame_next;
       desc_q <= active_data_q ? active_desc_next : start_desc_next;
     end

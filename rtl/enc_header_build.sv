@@ -19,9 +19,17 @@ module enc_header_build
   input  issue_t               issue,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [BEAT_BITS-1:0] template_half,
-  input  logic [BEAT_BITS-1:0] template_next,
   output logic [BEAT_BITS-1:0] header
 );
+
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
 
   // The IP header offset O is even, so the header start is decoded in lane
   // pairs. Pair p stands for a header start at lane 2 (p - PAIR_LOW), which
@@ -167,7 +175,7 @@ module enc_header_build
     .clk(clk),
     .enable(fields_load),
     .test_mode(test_mode),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .gclk(fields_clk)
   );
 
@@ -176,7 +184,7 @@ module enc_header_build
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       build_q <= 1'b0;
     end else begin
       build_q <= fields_load;
@@ -205,9 +213,9 @@ module enc_header_build
     return found;
   endfunction
 
-  // Template checksum, taken from the bank mux output in the header-read
-  // cycle with the same lane decode, so the build cycle starts its checksum
-  // sum from flops instead of from a 28-way byte select.
+  // Template checksum bytes, picked behind the header register. Picking them
+  // from the bank mux output in the header-read cycle put the macro read, the
+  // bank select fanout and a 28-way byte select in one cycle.
   // The found flags of the two checksum bytes are not needed
   /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0]  checksum_high;
@@ -215,12 +223,9 @@ module enc_header_build
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] template_checksum;
 
-  assign checksum_high = ip_byte(template_next, fields.ip_pair, 10);
-  assign checksum_low = ip_byte(template_next, fields.ip_pair, 11);
-
-  always_ff @(posedge fields_clk) begin
-    template_checksum <= {checksum_high[7:0], checksum_low[7:0]};
-  end
+  assign checksum_high = ip_byte(template_half, fields_q.ip_pair, 10);
+  assign checksum_low = ip_byte(template_half, fields_q.ip_pair, 11);
+  assign template_checksum = {checksum_high[7:0], checksum_low[7:0]};
 
   logic [8:0] next_header_found;
   logic [7:0] next_header;
@@ -335,7 +340,7 @@ module enc_header_build
     .clk(clk),
     .enable(build_q),
     .test_mode(test_mode),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .gclk(header_clk)
   );
 

@@ -13,7 +13,6 @@ module enc_header_cache
   input  logic [7:0]    rd_template,
   input  logic [1:0]    rd_want,
   output logic [511:0]  rd_data,
-  output logic [511:0]  rd_next,
   output logic [1:0]    rd_block,
   input  logic          acc_valid,
   input  logic          acc_write,
@@ -22,6 +21,15 @@ module enc_header_cache
   output logic          acc_done,
   output logic [31:0]   acc_rdata
 );
+
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
 
   localparam int BANKS = 2;
   localparam int COLUMNS = 4;
@@ -60,7 +68,7 @@ module enc_header_cache
   assign access_waiting = acc_valid & ~access_busy & ~access_go;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       access_busy <= 1'b0;
       read_pending <= 1'b0;
       read_select <= 1'b0;
@@ -79,7 +87,7 @@ module enc_header_cache
 
   // rd_block is high for one cycle, and the access then finds its bank free
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       wait_count <= '0;
       rd_block <= '0;
     end else begin
@@ -108,7 +116,7 @@ module enc_header_cache
     .clk(clk),
     .enable(staging_load),
     .test_mode(test_mode),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .gclk(staging_clock)
   );
 
@@ -148,10 +156,11 @@ module enc_header_cache
   // Header register behind the bank mux
   logic                 header_valid;
   logic [COLUMNS-1:0]   half_select;
+  logic [511:0]         rd_next;
   logic                 header_clock;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       header_valid <= 1'b0;
     end else begin
       header_valid <= |rd_read;
@@ -174,7 +183,7 @@ module enc_header_cache
     .clk(clk),
     .enable(header_valid),
     .test_mode(test_mode),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .gclk(header_clock)
   );
 

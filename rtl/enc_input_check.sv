@@ -24,6 +24,15 @@ module enc_input_check
   output logic                err_missing_end
 );
 
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   logic [SUBPORTS-1:0] open_q;
   logic [13:0]         due_q [SUBPORTS];
 
@@ -54,7 +63,7 @@ module enc_input_check
 
   // Framing state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       open_q <= '0;
     end else if (in_valid) begin
       open_q[in_subport] <= keep_open;

@@ -24,13 +24,28 @@ module enc_input_reg
   output logic [13:0]          in_len
 );
 
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   logic gclk;
   logic accept;
+  logic any_ready;
 
   assign accept = tm_valid & ready[tm_subport];
 
+  // The beat fields load whenever some subport is ready. Gating them by the
+  // accept would put the TM ports on a clock-gate enable, whose clock pin is
+  // far ahead of the flops after the clock tree.
+  assign any_ready = |ready;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= accept;
@@ -39,9 +54,9 @@ module enc_input_reg
 
   enc_clock_gate u_gate (
     .clk(clk),
-    .enable(accept),
+    .enable(any_ready),
     .test_mode(test_mode),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .gclk(gclk)
   );
 

@@ -13,10 +13,7 @@ module enc_merge
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_mode,
-  // Only the framing and lane-select fields of the issued beat are used here
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  issue_t               issue,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  lane_issue_t          issue_in,
   input  logic [BEAT_BITS-1:0] header,
   input  logic [BEAT_BITS-1:0] rotated,
   output logic                 merged_valid,
@@ -28,6 +25,43 @@ module enc_merge
   output logic [6:0]           merged_nbytes,
   output logic [BEAT_BITS-1:0] merged_data
 );
+
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // Stage register of the issued beat, cycle 7
+  lane_issue_t                     issue;
+  logic                            valid_q;
+  logic [$bits(lane_issue_t)-2:0]  fields_q;
+  logic                            stage_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= issue_in.valid;
+    end
+  end
+
+  enc_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(issue_in.valid),
+    .test_mode(test_mode),
+    .rst_n(rst_n_q),
+    .gclk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    fields_q <= issue_in[$bits(lane_issue_t)-2:0];
+  end
+
+  assign issue = {valid_q, fields_q};
 
   function automatic logic [BEAT_BITS-1:0] rotate_groups(logic [BEAT_BITS-1:0] beat, logic [2:0] groups);
     logic [BEAT_BITS-1:0] by4;
@@ -65,7 +99,7 @@ module enc_merge
       .clk(clk),
       .enable(load),
       .test_mode(test_mode),
-      .rst_n(rst_n),
+      .rst_n(rst_n_q),
       .gclk(gclk)
     );
 
@@ -95,7 +129,7 @@ module enc_merge
   logic data_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       merged_valid <= 1'b0;
     end else begin
       merged_valid <= issue.valid;
@@ -106,7 +140,7 @@ module enc_merge
     .clk(clk),
     .enable(issue.valid),
     .test_mode(test_mode),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .gclk(data_clk)
   );
 

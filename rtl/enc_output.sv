@@ -25,7 +25,17 @@ module enc_output
   output logic [SUBPORTS-1:0]  errored
 );
 
-  // Framing bits, low while idle
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // Framing bits, low while idle. They take the port reset, so mac_valid is
+  // low from the first reset cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mac_valid <= 1'b0;
@@ -40,26 +50,28 @@ module enc_output
     end
   end
 
-  // Beat fields hold their last values while idle
+  // Beat fields hold their last values while idle. Subport and byte count
+  // are known from the first reset cycle, so they are kept off the gate and
+  // take the port reset like the framing bits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mac_subport <= 2'd0;
+      mac_nbytes <= 7'd0;
+    end else if (merged_valid) begin
+      mac_subport <= merged_subport;
+      mac_nbytes <= merged_nbytes;
+    end
+  end
+
   logic gclk;
 
   enc_clock_gate u_gate (
     .clk(clk),
     .enable(merged_valid),
     .test_mode(test_mode),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .gclk(gclk)
   );
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      mac_subport <= 2'd0;
-      mac_nbytes <= 7'd0;
-    end else begin
-      mac_subport <= merged_subport;
-      mac_nbytes <= merged_nbytes;
-    end
-  end
 
   always_ff @(posedge gclk) begin
     mac_data <= merged_data;

@@ -91,6 +91,22 @@ package enc_pipe_pkg;
     logic [15:0] tlen_value;
   } issue_t;
 
+  // Issued beat behind the header builder, framing and lane-select fields only
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] subport;
+    logic       sop;
+    logic       eop;
+    logic       err;
+    logic [6:0] nbytes;
+    logic [6:0] hdr_lanes;
+    logic       pop;
+    logic [5:0] rotate;
+    logic       realign;
+    logic [2:0] realign_groups;
+    logic       frag;
+  } lane_issue_t;
+
   // 17-bit Kogge-Stone adder for the plan sums. Synthesis maps a plain + to a
   // ripple chain, which is too slow behind a table read, so the carries are
   // written out as a prefix tree of log2(17) levels.

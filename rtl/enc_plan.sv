@@ -37,6 +37,15 @@ module enc_plan
   output logic [3:0]              drop_reason
 );
 
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // Follow the lookup to the plan cycle
   logic [1:0]           valid_q;
   logic [1:0]           subport_q [2];
@@ -44,7 +53,7 @@ module enc_plan
   logic [13:0]          len_q [2];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       valid_q <= '0;
     end else begin
       valid_q <= {valid_q[0], start_valid};
@@ -78,7 +87,7 @@ module enc_plan
       .clk(clk),
       .enable(profile_write && profile_write_index == 4'(p)),
       .test_mode(test_mode),
-      .rst_n(rst_n),
+      .rst_n(rst_n_q),
       .gclk(profile_clock)
     );
 
@@ -86,7 +95,7 @@ module enc_plan
     logic signed [8:0] stored_over_ip;
 
     always_ff @(posedge profile_clock) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         stored <= '0;
         stored_over_ip <= '0;
       end else begin

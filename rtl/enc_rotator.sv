@@ -21,6 +21,15 @@ module enc_rotator
   output logic [BEAT_BITS-1:0] rotated
 );
 
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   function automatic logic [BEAT_BITS-1:0] rotate_lanes(logic [BEAT_BITS-1:0] beat, int lanes);
     return (beat << (8 * lanes)) | (beat >> (BEAT_BITS - 8 * lanes));
   endfunction
@@ -50,7 +59,7 @@ module enc_rotator
     .clk(clk),
     .enable(valid),
     .test_mode(test_mode),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .gclk(coarse_clk)
   );
 
@@ -72,7 +81,7 @@ module enc_rotator
     .clk(clk),
     .enable(coarse_valid),
     .test_mode(test_mode),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .gclk(fine_clk)
   );
 

@@ -13,7 +13,6 @@ module enc_scheduler
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 test_mode,
   input  logic [1:0]           hdr_block,
   input  logic [SUBPORTS-1:0]  head_present,
   input  logic [DEPTH-1:0]     head_slot [SUBPORTS],
@@ -31,6 +30,15 @@ module enc_scheduler
   output logic [SUBPORTS-1:0]  packet_done
 );
 
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   logic [SUBPORTS-1:0] eligible;
   logic [1:0]          read_half [SUBPORTS];
   logic [SUBPORTS-1:0] picked;
@@ -42,7 +50,7 @@ module enc_scheduler
       .SUBPORT(2'(s))
     ) u_engine (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_n_q),
       .hdr_block(hdr_block),
       .head_present(head_present[s]),
       .head_flags(head_flags[s]),
@@ -81,7 +89,7 @@ module enc_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       last_q <= 4'b1000;
     end else if (picked != '0) begin
       last_q <= picked;
@@ -115,28 +123,20 @@ module enc_scheduler
 
   assign rd_template = picked_template;
 
-  // Issue register
-  logic                       issue_clk;
+  // Issue register. It is clocked every cycle because its only enable would be
+  // the round-robin pick, which is too deep for a clock-gate enable.
   logic                       issue_valid_q;
   logic [$bits(issue_t)-2:0]  issue_fields_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       issue_valid_q <= 1'b0;
     end else begin
       issue_valid_q <= picked_beat.valid;
     end
   end
 
-  enc_clock_gate u_issue_gate (
-    .clk(clk),
-    .enable(picked_beat.valid),
-    .test_mode(test_mode),
-    .rst_n(rst_n),
-    .gclk(issue_clk)
-  );
-
-  always_ff @(posedge issue_clk) begin
+  always_ff @(posedge clk) begin
     issue_fields_q <= picked_beat[$bits(issue_t)-2:0];
     for (int s = 0; s < SUBPORTS; s++) begin
       issue_select[s*DEPTH +: DEPTH] <= picked[s] ? head_slot[s] : '0;

@@ -41,6 +41,15 @@ module enc_skid_queue
   output packet_plan_t         head_plan
 );
 
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   beat_flags_t          flags_q [DEPTH];
   packet_plan_t         plan_q [DEPTH];
   logic [DEPTH-1:0]     plan_drop;
@@ -71,6 +80,8 @@ module enc_skid_queue
   assign ready_accepted = (used_accepted < COUNT_BITS'(DEPTH)) & ~hold;
   assign ready_idle = (used_idle < COUNT_BITS'(DEPTH)) & ~hold;
 
+  // The count and tm_ready take the port reset, not the registered copy, so
+  // tm_ready is low from the first reset cycle. No gate sits behind them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used_q <= '0;
@@ -94,7 +105,7 @@ module enc_skid_queue
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       write_ptr_q <= '0;
       read_ptr_q <= '0;
       head_slot <= DEPTH'(1);
@@ -130,7 +141,7 @@ module enc_skid_queue
       .clk(clk),
       .enable(data_load),
       .test_mode(test_mode),
-      .rst_n(rst_n),
+      .rst_n(rst_n_q),
       .gclk(data_clk)
     );
 
@@ -138,7 +149,7 @@ module enc_skid_queue
       .clk(clk),
       .enable(plan_load),
       .test_mode(test_mode),
-      .rst_n(rst_n),
+      .rst_n(rst_n_q),
       .gclk(plan_clk)
     );
 
@@ -158,7 +169,7 @@ module enc_skid_queue
     assign plan_desc[i] = entry_plan.desc;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         plan_ready_q[i] <= 1'b0;
       end else if (data_load) begin
         plan_ready_q[i] <= ~write_flags.start;
@@ -210,7 +221,7 @@ module enc_skid_queue
   assign head_next = pop ? head_moved : head_stay;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       head_present <= 1'b0;
       head_plan_ready <= 1'b0;
     end else begin

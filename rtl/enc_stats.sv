@@ -15,6 +15,15 @@ module enc_stats
   output logic [6:0][31:0]               block_counts
 );
 
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // A subport holds at most SKID_DEPTH queued beats and a few pipeline
   // stages of packets, far below the 63 this width allows
   localparam int OPEN_BITS = 6;
@@ -22,7 +31,7 @@ module enc_stats
   stat_events_t event_reg;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       event_reg <= '0;
     end else begin
       event_reg <= events;
@@ -63,14 +72,14 @@ module enc_stats
         .clk(clk),
         .enable(subport_event[s][k]),
         .test_mode(test_mode),
-        .rst_n(rst_n),
+        .rst_n(rst_n_q),
         .gclk(count_clock)
       );
 
       logic [31:0] count;
 
       always_ff @(posedge count_clock) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
           count <= '0;
         end else begin
           count <= count + 32'd1;
@@ -88,14 +97,14 @@ module enc_stats
       .clk(clk),
       .enable(block_event[k]),
       .test_mode(test_mode),
-      .rst_n(rst_n),
+      .rst_n(rst_n_q),
       .gclk(count_clock)
     );
 
     logic [31:0] count;
 
     always_ff @(posedge count_clock) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         count <= '0;
       end else begin
         count <= count + 32'd1;
@@ -115,7 +124,7 @@ module enc_stats
     assign drain_busy[s] = drain_count != '0;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         open_count <= '0;
         drain_count <= '0;
       end else begin

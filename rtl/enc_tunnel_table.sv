@@ -27,6 +27,15 @@ module enc_tunnel_table
   output logic [31:0]   acc_rdata
 );
 
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int MACROS = 4;
   localparam int WAIT_BITS = $clog2(ACCESS_WAIT_LIMIT);
   localparam logic [63:0] COUNTER_MASK = 64'h0000_0000_ffff_ffff;
@@ -46,7 +55,7 @@ module enc_tunnel_table
 
   // The access request stays up until acc_done, so busy keeps it from being taken twice
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       access_busy <= 1'b0;
     end else if (access_take) begin
       access_busy <= 1'b1;
@@ -57,7 +66,7 @@ module enc_tunnel_table
 
   // One cycle of hold makes one free slot two cycles later
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       wait_count <= '0;
       lookup_hold <= 1'b0;
     end else begin
@@ -76,7 +85,7 @@ module enc_tunnel_table
   logic [8:0] entry_tunnel;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       entry_valid <= 1'b0;
     end else begin
       entry_valid <= read_valid;
@@ -127,7 +136,7 @@ module enc_tunnel_table
   tunnel_entry_t next_result;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       forward_write <= 1'b0;
       forward_last <= 1'b0;
     end else begin
@@ -186,12 +195,12 @@ module enc_tunnel_table
     .clk(clk),
     .enable(entry_valid),
     .test_mode(test_mode),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .gclk(write_clock)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       lookup_entry_valid <= 1'b0;
       acc_done <= 1'b0;
     end else begin
@@ -220,7 +229,7 @@ module enc_tunnel_table
     .clk(clk),
     .enable(write_valid),
     .test_mode(test_mode),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .gclk(last_clock)
   );
 

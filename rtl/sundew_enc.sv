@@ -55,6 +55,15 @@ module sundew_enc
   output logic [15:0]          scan_out
 );
 
+  // Registered copy of the core reset. Every register of the unit and the
+  // reset term of its clock gates use it, so no gate enable starts at the
+  // port and the whole unit leaves reset on the same edge.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int SLOT_BITS = (SKID_DEPTH > 2) ? $clog2(SKID_DEPTH) : 1;
 
   // Scan chains are stitched by the flow
@@ -241,7 +250,6 @@ module sundew_enc
   ) u_scheduler (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(test_mode),
     .hdr_block(rd_block),
     .head_present(head_present),
     .head_slot(head_slot),
@@ -261,7 +269,6 @@ module sundew_enc
 
   // Header read, cycles 4 to 6
   logic [BEAT_BITS-1:0] template_half;
-  logic [BEAT_BITS-1:0] template_next;
   logic                 hc_acc_valid;
   logic                 hc_acc_write;
   logic [12:0]          hc_acc_word;
@@ -277,7 +284,6 @@ module sundew_enc
     .rd_template(rd_template),
     .rd_want(rd_want),
     .rd_data(template_half),
-    .rd_next(template_next),
     .rd_block(rd_block),
     .acc_valid(hc_acc_valid),
     .acc_write(hc_acc_write),
@@ -287,9 +293,8 @@ module sundew_enc
     .acc_rdata(hc_acc_rdata)
   );
 
-  // Issued beat, cycles 5 to 7
-  issue_t issue_at_build;
-  issue_t issue_at_merge;
+  // Issued beat, cycles 5 and 6
+  lane_issue_t issue_at_build;
 
   enc_stage_reg u_stage_build (
     .clk(clk),
@@ -297,14 +302,6 @@ module sundew_enc
     .test_mode(test_mode),
     .d(issue_at_read),
     .q(issue_at_build)
-  );
-
-  enc_stage_reg u_stage_merge (
-    .clk(clk),
-    .rst_n(rst_n),
-    .test_mode(test_mode),
-    .d(issue_at_build),
-    .q(issue_at_merge)
   );
 
   // Payload rotate, cycles 5 and 6
@@ -334,7 +331,6 @@ module sundew_enc
     .test_mode(test_mode),
     .issue(issue_at_read),
     .template_half(template_half),
-    .template_next(template_next),
     .header(header)
   );
 
@@ -352,7 +348,7 @@ module sundew_enc
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .issue(issue_at_merge),
+    .issue_in(issue_at_build),
     .header(header),
     .rotated(rotated),
     .merged_valid(merged_valid),
@@ -398,7 +394,7 @@ module sundew_enc
   stat_events_t events;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       events <= '0;
     end else begin
       events.in_packet <= ev_in_packet;
