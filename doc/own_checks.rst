@@ -1,25 +1,39 @@
 Own checks
 ==========
 
-Two checks of ``sundew_enc`` are not made by the sign-off command, so we run them with our own scripts.
+Some targets of ``sundew_enc`` are not measured by the sign-off command, so we check them with our own scripts.
 The four-state reset simulation shows that no control output is unknown once reset has acted, starting from unknown inputs and uninitialised flip-flops.
 The scan shift simulation pushes a pattern through every scan chain of the placed, stitched netlist and checks that it comes out at ``scan_out`` after exactly the chain's length.
-Each script exits non-zero on a failure and ends with a line ``N passed, N failed``.
+After the clock tree and routing, four more scripts check the balance of the two clock trees, the reserved M7 bands, the growth of the standard cells and the SLVT share.
+The macro list and the floorplan check run earlier in the flow, on the synthesised netlist and the placed database.
+Each script prints one ``pass:`` or ``FAIL:`` line per item, ends with a line ``N passed, N failed`` and exits non-zero on a failure.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - command
-     - make target (``tests/fourstate/fourstate.mk``, ``tests/scan/scan.mk``)
+     - make target
    * - four-state reset
      - ``tests/fourstate/run_fourstate.sh [SOURCE_ROOT] [WORK_DIR]``
-     - ``fourstate``
+     - ``fourstate`` (``tests/fourstate/fourstate.mk``)
    * - scan shift
      - ``tests/scan/run_scan.sh [--odb FILE | --netlist FILE] [--work DIR]``
-     - ``scan-shift`` (``SCAN_ODB`` names a database)
+     - ``scan-shift`` (``tests/scan/scan.mk``, ``SCAN_ODB`` names a database)
+   * - clock balance
+     - ``openroad -no_init -exit scripts/check_clocks.tcl``
+     - ``check-clocks`` (``tests/checks/checks.mk``, ``CLOCK_ODB``)
+   * - M7 reservation
+     - ``openroad -no_init -exit scripts/check_m7.tcl``
+     - ``check-m7`` (``ROUTED_ODB``)
+   * - utilisation and SLVT share
+     - ``openroad -no_init -exit scripts/check_utilisation.tcl`` and ``scripts/count_slvt.tcl``
+     - ``check-utilisation`` (``FINAL_ODB``)
+   * - every check on a bad input
+     - ``tests/checks/run_fail_once.sh [WORK_DIR]``
+     - ``check-fail-once``
 
-Scratch files go to ``build/own/``.
+The simulations put their scratch files in ``build/own/``, and the fail-once test in ``build/own2/fail_once/``.
 A missing tool, database or model, a compile error, a crash or a time-out fails the check.
 
 Four-state reset simulation
@@ -56,6 +70,97 @@ The bench ``scan_shift_tb`` holds ``scan_en`` and ``test_mode`` high and both re
 Each chain gets its own pattern, a pair of ones at a place set by the chain number followed by pseudo-random bits, as long as the longest chain plus 96 bits.
 Bit n enters at clock edge n, so ``scan_out[k]`` must show bit ``n - L`` in cycle n, inverted when the chain inverts an odd number of times, where L is the traced length.
 Every chain is checked over at least 96 bits after its flush, so a length that is wrong by one fails.
+
+Clock balance
+-------------
+
+``clk_axi`` has its own small tree, and the specification wants its mean insertion delay at the registers within 20 ps of the mean of ``clk``.
+The sign-off command times every crossing with propagated clocks but does not judge the two means against each other, so ``scripts/check_clocks.tcl`` does.
+It reads a database after the clock tree (``CLOCK_ODB``, by default the newest of ``6_final``, ``5_route`` and ``4_cts``), the slow Liberty set of all three flavours with the macro views, and the functional SDC, and propagates the clocks.
+Parasitics are extracted with the kit's rules when the database is routed.
+Before routing they are estimated from placement, with clock wires on M5 as the tree builder assumes.
+
+The latency of a clock pin is the midpoint of its early and late rising arrival at the slow corner, so the 5% derates cancel.
+Clock gates and macros are not registers here.
+The items are these:
+
+* each clock port drives buffers or inverters only, so a tree is built,
+* for each clock, the count, mean and spread (largest minus smallest latency) of its register clock pins,
+* the ``clk_axi`` mean against the ``clk`` mean, at most 20 ps either way,
+* every SRAM clock pin that launches read data, against the ``clk`` registers that capture that data.
+
+The capture registers are found by walking forward from the macro's outputs through at most eight levels of logic, so they include the bank-mux register and the registers a cycle of logic further on.
+A macro clocked ahead of every one of its capture registers fails, because its data then reaches them early and costs hold buffers.
+A later macro clock only costs setup on the read path, which the timing sign-off covers.
+Only a clock pin with a timing arc to the read data counts, which is ``rclk`` of the register file and not ``wclk``.
+
+M7 reservation
+--------------
+
+One third of the M7 tracks, vertical bands 4 um wide in every 12 um, are left to the chip.
+The floorplan makes each band a routing blockage, but a blockage only steers the router, so ``scripts/check_m7.tcl`` reads the routed database (``ROUTED_ODB``, by default ``6_final``, else ``5_route``) and looks for metal in the bands.
+The band positions come from ``M7_RESERVE_PERIOD``, ``M7_RESERVE_WIDTH`` and ``M7_RESERVE_OFFSET`` in ``flow/config.mk``, and the blockages in the database must match them exactly.
+The search uses the configured bands, so a blockage lost on the way cannot hide a wire.
+
+The items are these:
+
+* the M7 blockages equal the configured bands,
+* some signal or clock nets carry routed wires, so an unrouted database fails,
+* no signal or clock wire segment on M7 overlaps a band,
+* no signal or clock via with M7 as its top or bottom layer overlaps a band,
+* no supply shape on M7 overlaps a band,
+* no supply via onto M7 overlaps a band, since the via stacks from the rails to M8 are kept out of the bands.
+
+Supply straps on M8 and M9 cross the bands, and that is allowed.
+Signals on M8 or M9 are not checked here, because the sign-off routing check already allows no signal above M7 (``[routing] top_layer``).
+
+Utilisation and Vt mix
+----------------------
+
+The outline was fixed at 50% starting utilisation (scan flops and macros over the core), and the floorplan check holds the start to that.
+``scripts/check_utilisation.tcl`` compares the final database (``FINAL_ODB``, by default ``6_final``) with the floorplan (``FLOORPLAN_ODB``, by default ``2_floorplan``).
+It prints the utilisation of both, as cells and macros over the core and as cells over the core outside the macros.
+It fails when the core or the macro area differ, or when the standard-cell count or area has grown by more than 35% since synthesis, which is the plan's allowance for repair, hold and clock buffers.
+
+``scripts/count_slvt.tcl`` counts the flavour of every placed standard cell (``PLACED_ODB``, by default ``3_place``) and fails above 25% SLVT.
+A placed standard cell is counted as the sign-off placement figures count it, so taps, filler and decap cells are left out, and so are the macros.
+A cell whose name gives no flavour fails the first item, so a new library cannot slip past the count.
+
+Fail-once test
+--------------
+
+``tests/checks/run_fail_once.sh`` runs every layout check on a good input and on a bad one, and fails unless each check passes on the first and fails on the second.
+A bad input must fail on the item it was built for and exit with 1, so a crash does not count as a detected fault.
+The test needs only the kit set-up, the synthesised netlist and the placed database, so it can run in CI.
+It takes about one minute.
+
+The post-route checks run on small blocks that ``tests/checks/small_block.tcl`` builds with odb calls from the kit's LEF files: a 150 by 100 um outline with the M7 bands, twelve registers on two clock trees, one ``fakeram_256x128`` with its own leaf buffer, and a chain of logic cells.
+Each small block carries one fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - good input
+     - bad input
+   * - clock balance
+     - small block
+     - six ``BUFx2`` cells ahead of the ``clk_axi`` root, and a missing database
+   * - M7 reservation
+     - small block with an M6 and M7 route in a free column and an M8 strap across the bands
+     - an M7 run in a band, an M6 to M7 via in a band, an M7 supply strap in a band, and the unrouted block
+   * - utilisation
+     - small block against a start with ten cells fewer
+     - twice the cells of the start
+   * - SLVT share
+     - small block, and the placed design
+     - small block with most cells swapped to SLVT masters
+   * - macro list
+     - the synthesised netlist
+     - a copy in which one ``fakeram_256x128`` is a ``fakeram7_256x256``
+   * - floorplan and scan
+     - the placed design
+     - a copy of the placed design with one M7 blockage removed
 
 Results
 -------
@@ -103,6 +208,105 @@ The traced chains of the full design are these.
 
 No inverter or buffer lies on any chain of this database, so the inversions are the flop count, and no chain mixes the two clocks.
 A scan run took 5 minutes in one thread, nearly all of it in Icarus (1,717 shift cycles over 24,392 flops).
+
+Layout checks
+~~~~~~~~~~~~~
+
+No routed database existed yet.
+The clock-tree stage of ``build/flow_a`` wrote ``4_cts.odb``, and its global routing stopped with ``5_1_grt-failed.odb``, so the post-route checks ran on ``4_cts.odb`` with parasitics estimated from placement.
+That run started from the same ``3_place.odb`` as ``build/flow`` (the files are identical), so ``2_floorplan.odb`` of ``build/flow`` is its start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - database
+     - result
+   * - clock balance
+     - ``4_cts.odb`` (``flow_a``)
+     - 6 passed, 12 failed
+   * - clock balance
+     - ``3_place.odb`` (``flow``)
+     - fails as it should: no tree, the ``clk`` port drives 2,087 cells
+   * - M7 reservation
+     - ``4_cts.odb`` (``flow_a``)
+     - 5 passed, 1 failed: no net is routed yet, 25 of 25 bands and no supply shape in a band
+   * - utilisation
+     - ``4_cts.odb`` (``flow_a``) against ``2_floorplan.odb``
+     - 3 passed, 0 failed
+   * - utilisation
+     - ``3_place.odb`` (``flow``) against ``2_floorplan.odb``
+     - 3 passed, 0 failed
+   * - SLVT share
+     - ``4_cts.odb`` (``flow_a``)
+     - 2 passed, 0 failed, 1,803 of 136,392 cells (1.3%)
+   * - SLVT share
+     - ``3_place.odb`` (``flow``)
+     - 2 passed, 0 failed, 349 of 107,424 cells (0.3%)
+   * - floorplan and scan
+     - ``3_place.odb`` (``flow``)
+     - 40 passed, 0 failed
+   * - fail-once test
+     - small blocks, ``1_2_yosys.v`` and ``3_place.odb`` (``flow``)
+     - 17 passed, 0 failed
+
+The clock trees of ``4_cts.odb`` are balanced, while every SRAM is clocked ahead of the registers that take its data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - count
+     - mean latency (ps)
+     - spread (ps)
+   * - ``clk`` registers
+     - 24,215
+     - 432.2
+     - 80.1
+   * - ``clk_axi`` registers
+     - 89
+     - 437.4 (+5.2 against ``clk``)
+     - 9.8
+   * - header cache ``clk``, 8 macros
+     - 175 or 176 capture registers each
+     - 361.1 to 388.7, 53 to 85 ahead of their capture registers' mean
+     - 
+   * - tunnel table ``rclk``, 4 macros
+     - 143 or 156 capture registers each
+     - 416.0 to 417.6, 26 to 28 ahead of their capture registers' mean
+     - 
+
+The plan hangs the SRAM clock pins on the register tree so that they are not clocked ahead of the flops, but each macro is clocked 15 to 71 ps before the earliest of its capture registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``2_floorplan.odb``
+     - ``3_place.odb``
+     - ``4_cts.odb``
+   * - standard cells (no taps, filler or decap)
+     - 108,031
+     - 107,424
+     - 136,392
+   * - standard-cell area (um2)
+     - 16,488
+     - 16,604
+     - 19,313
+   * - cells and macros over the core
+     - 49.7%
+     - 49.9%
+     - 54.5%
+   * - cells over the core outside the macros
+     - 36.1%
+     - 36.3%
+     - 42.2%
+   * - growth since the floorplan, count and area
+     - 
+     - -0.6%, +0.7%
+     - +26.3%, +17.1%
+
+The core is 58,076 um2 and the macros take 12,359 um2.
 
 Failure demonstrations
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -203,4 +407,7 @@ Not run
 The four-state check has not passed on the unmodified RTL, for the reason above.
 The scan check has run on ``3_place.odb`` only, because no later stage existed yet.
 After clock-tree synthesis and hold repair the chains will hold clock and delay buffers, which the trace passes through, but that has not been exercised.
-Neither check looks at timing, since both are zero-delay simulations.
+Neither simulation looks at timing, since both are zero-delay.
+The clock balance, M7 and utilisation checks have not run on a routed database, because none existed yet.
+Their extraction path (``extract_parasitics`` with the kit's rules) has run only on the small routed block.
+On ``4_cts.odb`` the clock figures rest on parasitics estimated from placement, and the SRAM figures on typical-only macro views.
