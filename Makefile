@@ -51,7 +51,7 @@ cts: place
 	  $(ORFS) do-cts
 
 route: cts
-	@scripts/stage route $(STAMPS)/cts flow/config.mk flow/fastroute.tcl -- \
+	@scripts/stage route $(STAMPS)/cts flow/config.mk flow/fastroute.tcl flow/pre_global_route.tcl -- \
 	  $(ORFS) do-route
 
 final: route
@@ -86,6 +86,8 @@ image: place
 	openroad -no_init -exit scripts/place_def.tcl
 	klayout -zz -rd input=$(REPORTS)/3_place.def -rd lefs=$(LAYOUT_LEFS) -rd out=$(REPORTS)/3_place.png \
 	  -r scripts/layout_image.py
+
+include tests/fourstate/fourstate.mk tests/scan/scan.mk tests/checks/checks.mk
 
 clean:
 	rm -rf build/flow/results build/flow/logs build/flow/reports build/flow/objects $(STAMPS)

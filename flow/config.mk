@@ -62,6 +62,9 @@ export POST_DETAIL_PLACE_TCL = flow/post_place.tcl
 
 # Clock tree and later repair
 export PRE_CTS_TCL = flow/pre_cts.tcl
+# Clock gates take about 100 of the tree's sinks; -balance_levels keeps the gated branches at the
+# levels of the free ones. BUFx12 throughout, with the M5 wire estimate of pre_cts.tcl.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
@@ -71,6 +74,10 @@ export SETUP_SLACK_MARGIN = 0
 # ASAP7's technology LEF has no antenna rules, so the antenna repair after global and detailed
 # routing finds nothing to do; it stays in the flow for the check.
 export FASTROUTE_TCL = flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
+# Eleven gcells under the via stacks of the M9 straps have no M5 capacity left, so global routing
+# ends with an overflow of one in each and leaves them to the detailed router.
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -1,4 +1,4 @@
-# After the clock tree: SRAM clock leaves, clk_axi balance, trunk rule, then the port budgets
+# After the clock tree: SRAM clock leaves, clk_axi balance, then the port budgets
 # again against the built tree, timing repair and legalisation (SKIP_CTS_REPAIR_TIMING)
 
 global macro_clock_pins
@@ -56,10 +56,49 @@ proc ungated_parent {net} {
   }
 }
 
+# Registers that take a macro's read data, through at most eight levels of logic
+proc capture_registers {macro} {
+  set found {}
+  set frontier {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  for {set depth 0} {$depth < 8 && [llength $frontier] && ![llength $found]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set inst [$sink getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          if {![string match ICG* [$master getName]] && [$inst findITerm CLK] ne "NULL"} {
+            lappend found $inst
+          }
+          continue
+        }
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
 # SRAM clock leaves
 # Each SRAM clock pin gets a buffer of its own, sized for its 25 fF, on the same ungated net as
-# the leaf buffer of the nearest register of its clock. The read registers sit at the channel
-# mouth beside the clock pin, so the SRAM is clocked with the registers that capture its data.
+# the leaf buffer of the nearest register that captures its read data (through at most eight
+# levels of logic), or of the nearest register of its clock where none is found, so the SRAM
+# is clocked with the registers that take its data.
 set leaf_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 set registers {}
 foreach inst [$block getInsts] {
@@ -81,7 +120,15 @@ foreach entry $macro_clock_pins {
 
   set nearest ""
   set best 0
-  foreach register $registers {
+  set captures [capture_registers $macro]
+  set candidates $registers
+  if {[llength $captures]} {
+    set candidates {}
+    foreach inst $captures {
+      lappend candidates [list {*}[$inst getLocation] [$inst findITerm CLK]]
+    }
+  }
+  foreach register $candidates {
     lassign $register x y clock_pin
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest ne "" && $distance >= $best} continue
@@ -175,29 +222,3 @@ source flow/open_channels.tcl
 repair_timing_helper
 detailed_placement
 global_connect
-
-# Trunk rule
-# Clock nets above the leaves get double spacing on M5 and M6, the layers that the global
-# router gives them (fastroute.tcl).
-set tech [ord::get_db_tech]
-set spacing {}
-foreach layer {M5 M6} {
-  lappend spacing $layer [expr {2.0 * [[$tech findLayer $layer] getSpacing] / $dbu}]
-}
-create_ndr -name clock_trunk -spacing $spacing
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [$master isSequential]} {
-      set leaf 1
-      break
-    }
-  }
-  if {$leaf} continue
-  assign_ndr -ndr clock_trunk -net [$net getName]
-  incr trunks
-}
-utl::report "Trunk rule on $trunks clock nets"
