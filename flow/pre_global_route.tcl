@@ -1,45 +1,19 @@
-# Before global routing: trunk rule on the long clock nets, layer adjustments
+# Before global routing: clock nets on the default rule, layer adjustments
 
-# Trunk rule
-# Clock nets above the leaves longer than 40 um get double spacing at the default width on M5 and
-# M6. A rule with spacing alone stopped the global router (GRT-0229, an edge usage of 65535), and
-# the rule on all 691 upper nets tripled the overflow, so short upper nets stay on the default.
+# Clock nets on the default rule
+# A double-spacing rule on the clock trunks stopped the global router in its first extra
+# iteration (GRT-0229, an edge usage of 65535 at a gcell under an M9 strap whose via stacks
+# leave it no M5 capacity), with spacing alone on 691 nets and with width and spacing on the
+# 353 nets over 40 um. The trunks are routed on the default rule until that is solved.
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
+set cleared 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
+    incr cleared
   }
 }
-set width {}
-set spacing {}
-foreach layer {M2 M3 M4 M5 M6 M7} {
-  set tech_layer [$tech findLayer $layer]
-  lappend width $layer [expr {double([$tech_layer getWidth]) / $dbu}]
-  set factor [expr {$layer in {M5 M6} ? 2.0 : 1.0}]
-  lappend spacing $layer [expr {$factor * [$tech_layer getSpacing] / $dbu}]
-}
-if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-  create_ndr -name clock_trunk -width $width -spacing $spacing
-}
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-      set leaf 1
-      break
-    }
-  }
-  if {$leaf} continue
-  set box [$net getTermBBox]
-  if {[$box dx] + [$box dy] < 40 * $dbu} continue
-  assign_ndr -ndr clock_trunk -net [$net getName]
-  incr trunks
-}
-utl::report "Trunk rule on $trunks clock nets"
+utl::report "Default rule on every net ($cleared had another)"
 
 # Layer adjustments
 # M5 and M6 carry the clock trunks and M7 has a third of its tracks blocked already, so they
