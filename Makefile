@@ -46,13 +46,17 @@ place: floorplan
 
 CTS_TCL = flow/pre_cts.tcl flow/post_cts.tcl flow/open_channels.tcl
 
+# Hold margin of the repairs after the tree. 15 ps (flow/config.mk) left about one hold buffer
+# for every flop; sign-off's own 10 ps hold uncertainty stays on top of this margin.
+LATE_REPAIR = HOLD_SLACK_MARGIN=5
+
 cts: place
 	@scripts/stage cts $(STAMPS)/place flow/config.mk $(CTS_TCL) $(SDC) -- \
-	  $(ORFS) do-cts
+	  $(ORFS) $(LATE_REPAIR) do-cts
 
 route: cts
 	@scripts/stage route $(STAMPS)/cts flow/config.mk flow/fastroute.tcl flow/pre_global_route.tcl -- \
-	  $(ORFS) do-route
+	  $(ORFS) $(LATE_REPAIR) do-route
 
 final: route
 	@scripts/stage final $(STAMPS)/route flow/config.mk flow/pre_final.tcl -- \

@@ -172,10 +172,13 @@ Results
      - input
      - result
    * - four-state reset
-     - RTL as committed (``6a5d863``)
+     - RTL of ``6a5d863``
      - fails to compile in Icarus 13, see below
    * - four-state reset
      - the same RTL with the two constructs below rewritten, in a copy under ``build/own/``
+     - 19 passed, 0 failed, 573 cycles watched
+   * - four-state reset
+     - RTL of ``0760e8e`` (RTL freeze), unmodified
      - 19 passed, 0 failed, 573 cycles watched
    * - scan shift
      - ``3_place.odb`` of the full design, 24,392 scan flops
@@ -334,7 +337,7 @@ The last case traces cleanly, so it shows that the simulation itself finds a cha
 Findings
 --------
 
-Icarus 13 rejects two constructs of the committed RTL, so the four-state check fails at compile time until they change.
+Icarus 13 rejected two constructs of the RTL of ``6a5d863``, so the four-state check failed at compile time until they were rewritten in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +373,8 @@ Inside the block, a dump of every signal after 300 idle cycles shows unknown reg
    * - beat fields of the input register
      - ``enc_input_reg.sv``
      - ``in_valid``
-   * - ``fields_q`` of both stage registers and the scheduler's ``issue_fields_q``
-     - ``enc_stage_reg.sv``, ``enc_scheduler.sv``
+   * - the lane fields of the cycle 6 and 7 stage registers and the scheduler's ``issue_fields_q``
+     - ``enc_stage_reg.sv``, ``enc_merge.sv``, ``enc_scheduler.sv``
      - the valid bit of each stage
    * - ``coarse_q``
      - ``enc_rotator.sv``
@@ -404,7 +407,6 @@ The interface specification gives ``axil_bresp`` and ``axil_rresp`` no reset val
 Not run
 -------
 
-The four-state check has not passed on the unmodified RTL, for the reason above.
 The scan check has run on ``3_place.odb`` only, because no later stage existed yet.
 After clock-tree synthesis and hold repair the chains will hold clock and delay buffers, which the trace passes through, but that has not been exercised.
 Neither simulation looks at timing, since both are zero-delay.

@@ -218,7 +218,12 @@ foreach clock_pin [sta::all_registers -clock_pins] {
 utl::report [format "Worst register clock-pin slew at the slow corner: %.1f ps" $worst_slew]
 
 # Timing repair, with the SRAM channels open to hold buffers
+# SDFH's QN wired straight to the next SI is faster than the hold uncertainty plus the hold time
+# at the fast corner, so nearly every scan link needs a delay. The kit's HB delay cells, barred
+# with every *xp* cell by the platform, are allowed for it, and the buffer cap goes from 20% of
+# the instances, which the first repair reached, to 40%.
 source flow/open_channels.tcl
-repair_timing_helper
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 global_connect
