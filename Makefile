@@ -26,7 +26,7 @@ PLACE_TCL = flow/post_global_place.tcl flow/scan_stitch.tcl flow/check_constrain
 
 .PHONY: all setup synth floorplan place cts route final signoff check check-macros check-floorplan slvt power-sources image clean
 
-all: place
+all: final
 
 setup:
 	@scripts/stage setup scripts/setup_kit.py $(FLOW_HOME)/platforms/asap7 -- \
@@ -50,13 +50,18 @@ CTS_TCL = flow/pre_cts.tcl flow/post_cts.tcl flow/open_channels.tcl
 # for every flop; sign-off's own 10 ps hold uncertainty stays on top of this margin.
 LATE_REPAIR = HOLD_SLACK_MARGIN=5
 
+# Detailed routing stops after its first passes. Uncapped, the first pass ended with 107,659
+# violations in 30 minutes on 7 threads and 47 GB, and each later pass took as long, so the
+# routed database keeps the violations that these passes leave (runs/route-b.rst).
+ROUTE_LIMIT = DETAILED_ROUTE_END_ITERATION=1
+
 cts: place
 	@scripts/stage cts $(STAMPS)/place flow/config.mk $(CTS_TCL) $(SDC) -- \
 	  $(ORFS) $(LATE_REPAIR) do-cts
 
 route: cts
 	@scripts/stage route $(STAMPS)/cts flow/config.mk flow/fastroute.tcl flow/pre_global_route.tcl -- \
-	  $(ORFS) $(LATE_REPAIR) do-route
+	  $(ORFS) $(LATE_REPAIR) $(ROUTE_LIMIT) do-route
 
 final: route
 	@scripts/stage final $(STAMPS)/route flow/config.mk flow/pre_final.tcl -- \
@@ -81,14 +86,16 @@ slvt: place
 power-sources: floorplan
 	openroad -no_init -exit scripts/power_sources.tcl
 
-# Layout picture of the placed design
+# Layout picture of a stage (IMAGE_STAGE=6_final after routing)
 KIT_LEF = build/kit/lef
 LAYOUT_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef,$(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef,$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef,$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef,$(KIT_LEF)/fakeram_256x128.lef,$(KIT_LEF)/fakeregfile_128x64.lef
 REPORTS = build/flow/reports/asap7/sundew_enc/base
 
+IMAGE_STAGE ?= 3_place
+
 image: place
-	openroad -no_init -exit scripts/place_def.tcl
-	klayout -zz -rd input=$(REPORTS)/3_place.def -rd lefs=$(LAYOUT_LEFS) -rd out=$(REPORTS)/3_place.png \
+	IMAGE_STAGE=$(IMAGE_STAGE) openroad -no_init -exit scripts/place_def.tcl
+	klayout -zz -rd input=$(REPORTS)/$(IMAGE_STAGE).def -rd lefs=$(LAYOUT_LEFS) -rd out=$(REPORTS)/$(IMAGE_STAGE).png \
 	  -r scripts/layout_image.py
 
 include tests/fourstate/fourstate.mk tests/scan/scan.mk tests/checks/checks.mk
