@@ -103,14 +103,14 @@ The state column says what the covering run showed on the current RTL, or that i
        Chain 15 cannot be within 5% unless chains mix clocks.
      - Chains 0 to 14 hold the ``clk`` flops, balanced within 5%, and chain 15 holds the ``clk_axi`` flops alone.
      - CI floorplan and scan check (chain count, balance, one clock a chain), scan shift simulation through every chain
-     - passes at placement (chains 0 to 14 of 1,620 or 1,621 flops, chain 15 alone); not yet on a routed netlist
+     - passes on the routed netlist of run route-b (chains 0 to 14 of 1,614 or 1,615 ``clk`` flops, chain 15 of the 90 ``clk_axi`` flops, scan shift simulation through every chain)
    * - R3.2
      - medium
      - The kit's macro Liberty gives 1.345 pJ a clock edge, 2.7 mW a clock pin at 1 GHz.
        Sign-off adds the stated macro power on top, so the IR run would see about 64 mW of macros instead of 19.2 mW.
      - Run-time Liberty copies with internal and leakage power removed and timing unchanged, named in the sign-off configuration, and macro power given as exactly 2.0 and 0.8 mW.
      - sign-off power and ir checks (``macro_power_mw`` = 19.2)
-     - copies built; power and ir not run yet
+     - copies built and named; power and ir ran in the whole sign-off run of route-b (see its record)
    * - R3.3
      - medium
      - The buffer allowance of 15 to 25% was low.
@@ -118,7 +118,7 @@ The state column says what the covering run showed on the current RTL, or that i
      - The allowance is 25 to 35%.
        The first synthesis and placement give the real count, and ``SKID_DEPTH`` is set from it.
      - first synthesis and placement records in the run records
-     - counted: far above the allowance, see the run records
+     - counted: far above the allowance. In route-b hold repair alone added 17,207 buffers after the tree and 708 after global routing, almost all on scan links, and the cell count grew 23% from synthesis to routing
    * - R3.4
      - medium
      - A macro clock pin is 25 fF, about 51 flop clock pins.
@@ -126,13 +126,13 @@ The state column says what the covering run showed on the current RTL, or that i
      - Each macro clock pin gets its own leaf buffer sized for it, from the parent of the registers at the channel mouth.
        Clock slew is checked before timing repair.
      - sign-off clocks check, clock tree stage record
-     - script written, not run on a finished tree
+     - built in route-b: each SRAM clock pin has its own BUFx4 leaf on the parent of its read registers, and the worst register clock slew before repair was 64 ps. On the routed database the header-cache SRAMs are clocked about 92 ps and the tunnel-table regfiles 34 to 38 ps ahead of the mean of their read registers (own clock check), which the read paths use; the plan's rule that they are not clocked ahead of the flops is not met
    * - R3.5
      - low
      - The east-most 256x128 and the regfile column have M4 obstructions to the die edge, so M4 pins beside them would short.
      - Only M6 is used for pins beside the macros, and M4 and M6 elsewhere on the west and east edges.
      - CI floorplan check (pin sides and layers), sign-off routing check (shorts)
-     - passes the floorplan check; routing not run
+     - passes the floorplan check; the routed database of route-b still has the router's shorts, so the routing check does not pass yet
    * - R4.1
      - high
      - Four subports of full-rate one-beat packets whose header and data fit one output beat.
@@ -147,7 +147,7 @@ The state column says what the covering run showed on the current RTL, or that i
        With 20 ps of pin skew, a crossing that passes hold with 15 ps of slack in the block fails in the chip.
      - The integration notes limit the skew between the two clock pins (20 ps), and the block's SDC adds that limit to the inter-clock setup and hold uncertainty in both directions.
      - sign-off timing (setup and hold in both modes at every corner)
-     - in the SDC; sign-off timing not run yet
+     - in the SDC; sign-off timing ran in route-b, where clk_axi arrives about 150 ps after clk on the routed database (own clock check), so the crossings are not yet balanced
    * - R4.3
      - high
      - A lookup of tunnel t reads its counter in cycle 1, an AXI write to TUNNEL[t].COUNTER lands in cycle 2, and the lookup's write-back of the old value plus one follows in cycle 3.

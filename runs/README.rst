@@ -4,6 +4,7 @@ Runs
 Every run of the flow on the real RTL of ``sundew_enc`` that decided something is listed here, failed ones too, and has a record of its own.
 A run takes whatever RTL is in ``rtl/`` when synthesis starts, so the RTL column gives the commit, or the commit and the content hash of the files in ``design.json`` when the tree had changes.
 Placed timing is with ideal clocks and placement parasitics, at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with the flow's SDC.
+Timing after the tree has propagated clocks and placement parasitics, and routed timing is sign-off's, with extracted parasitics in the func mode.
 Overflow at placement is the global placer's congestion estimate (share of overflowed routing tiles), since no global route has run yet.
 Cells are placed standard cells without taps, and the SLVT share is counted the same way (``make slvt``).
 
@@ -76,11 +77,44 @@ Cells are placed standard cells without taps, and the SLVT share is counted the 
      - 295.1 x 196.8
      - 108,694 synthesized
      - not read
+   * - `cts-a <cts-a.rst>`_
+     - 5c83745
+     - clock tree; global routing stopped (GRT-0229)
+     - -54.7 after the tree
+     - -6.0
+     - -55.3 (15 ps margin)
+     - not routed
+     - not routed
+     - 295.1 x 196.8
+     - 136,392
+     - 1.3%
+   * - `place-6 <place-6.rst>`_
+     - 0760e8e
+     - placed
+     - -149.6
+     - -11.8
+     - not read
+     - not read
+     - not routed
+     - 293.8 x 196.0
+     - 106,510 synthesized
+     - not read
+   * - `route-b <route-b.rst>`_
+     - 0760e8e
+     - @@STAGE@@
+     - @@WNS@@
+     - @@TNS@@
+     - @@HOLD@@
+     - 0 (global routing)
+     - @@DRC@@
+     - 293.8 x 196.0
+     - @@CELLS@@
+     - @@SLVT@@
 
 In place-3 the setup figures are those of the scan enable, which the flow SDC then timed at the functional period.
 Timed again with the corrected SDC, the same database gives -111.0 ps and -2.6 ns (see its record).
 
-``place_latest.png`` is the layout of place-3, the best placed run so far.
+``place_latest.png`` is the layout of place-3, and ``final_latest.png`` the routed layout of route-b.
 Standard cells are blue, SRAMs red, M9 straps grey and the reserved M7 bands green.
 
 The choice of ``SKID_DEPTH`` from the first synthesis and the throughput run is recorded in `skid_depth <skid_depth.rst>`_.

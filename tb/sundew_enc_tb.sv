@@ -258,8 +258,8 @@ module sundew_enc_tb;
   function automatic void check_outputs();
     if ($isunknown({mac_valid, mac_sop, mac_eop, mac_err, tm_ready}))
       fail("unknown value on a control output");
-    if (scan_out !== 16'h0000)
-      fail($sformatf("scan_out is %h, not tied low", scan_out));
+    // scan_out is tied low in the RTL only; in the netlist each bit is the last flop of its
+    // chain, so it is not judged here.
 
     // reset_low_prev is rst_n as sampled at the edge that started this cycle
     if (reset_low_prev) begin
