@@ -215,9 +215,32 @@ A scan run took 5 minutes in one thread, nearly all of it in Icarus (1,717 shift
 Layout checks
 ~~~~~~~~~~~~~
 
-No routed database existed yet.
-The clock-tree stage of ``build/flow_a`` wrote ``4_cts.odb``, and its global routing stopped with ``5_1_grt-failed.odb``, so the post-route checks ran on ``4_cts.odb`` with parasitics estimated from placement.
-That run started from the same ``3_place.odb`` as ``build/flow`` (the files are identical), so ``2_floorplan.odb`` of ``build/flow`` is its start.
+The checks first ran on ``4_cts.odb`` of run cts-a (``build/flow_a``), whose global routing stopped, with parasitics estimated from placement.
+They then ran on ``6_final.odb`` of run route-b (the frozen RTL), with parasitics extracted from the routed wires, and the scan shift simulation ran on its final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - database
+     - result
+   * - clock balance
+     - ``6_final.odb`` (route-b)
+     - 5 passed, 13 failed: clk mean 302.7 ps (spread 103.1), clk_axi 454.6 ps, 151.9 ps later; the 12 SRAM items fail (header cache about 92 ps, tunnel table 34 to 38 ps ahead of their read registers)
+   * - M7 reservation
+     - ``6_final.odb`` (route-b)
+     - 6 passed, 0 failed
+   * - utilisation
+     - ``6_final.odb`` against ``2_floorplan.odb`` (route-b)
+     - 3 passed, 0 failed: 49.7% to 55.0%, cells 106,248 to 130,658 (+23.0%), cell area +18.5%
+   * - SLVT share
+     - ``6_final.odb`` (route-b)
+     - 2 passed, 0 failed, 1,684 of 130,658 cells (1.3%)
+   * - scan shift
+     - final netlist of ``6_final.odb`` (route-b), 24,307 scan flops
+     - 16 passed, 0 failed
+
+The earlier results on ``4_cts.odb`` of cts-a follow.
 
 .. list-table::
    :header-rows: 1
