@@ -27,7 +27,7 @@ FLOORPLAN_TCL = flow/floorplan.tcl flow/fastroute.tcl flow/footprint.tcl flow/ma
   flow/m7_reserve.tcl flow/scan_swap.tcl flow/channels.tcl flow/pdn.tcl flow/post_pdn.tcl flow/rail_stacks.tcl flow/m8_mesh.tcl flow/check_supply.tcl
 PLACE_TCL = flow/post_global_place.tcl flow/scan_stitch.tcl flow/check_constraints.tcl flow/post_place.tcl flow/check_supply.tcl flow/report_place.tcl
 
-.PHONY: all setup synth floorplan place cts route final signoff own-checks check check-macros check-floorplan slvt power-sources image clean
+.PHONY: all setup synth floorplan place cts equiv-cts route final signoff own-checks check check-macros check-floorplan slvt power-sources image clean
 
 all: final
 
@@ -58,16 +58,24 @@ cts: place
 	@scripts/stage cts $(STAMPS)/place flow/config.mk $(CTS_TCL) $(SDC) -- \
 	  $(ORFS) $(LATE_REPAIR) do-cts
 
+# Sign-off's equivalence check on the tree stage's database (scripts/equiv_cts), before routing
+equiv-cts: cts
+	@scripts/stage equiv-cts $(STAMPS)/cts scripts/equiv_cts signoff/sundew_enc.toml -- \
+	  scripts/equiv_cts $(WORK)
+
 # Routing, with the ECO (flow/eco.tcl) after the router's last pass in the same session, timed on
 # extracted wires: clk_axi balance, port buffers, slew, setup and hold repair, then incremental
 # global and detailed routing. The fill stage follows.
 # The ECO's margins and limits go on the command line, so that the stage's stamp covers them.
-ECO_SETTINGS = ECO_CLOCK_GAP=10 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+# Setup margin: in run route-f the ECO's repair left u_header_build/header[225] at +5.9 ps with its
+# changed nets on placement estimates, and the same endpoint ended at -7.5 ps on extracted wires
+# after the ECO's routing, a gap of 13.4 ps; the margin is set above that gap.
+ECO_SETTINGS = ECO_CLOCK_GAP=10 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 \
   ECO_SKIP_DETAILED_ROUTE=0
 
-route: cts
+route: cts equiv-cts
 	@scripts/stage route $(STAMPS)/cts flow/config.mk flow/fastroute.tcl flow/pre_global_route.tcl \
-	  flow/pre_detail_route.tcl flow/post_detail_route.tcl flow/eco.tcl $(SDC) -- \
+	  flow/pre_detail_route.tcl flow/post_detail_route.tcl flow/eco.tcl flow/extract.tcl $(SDC) -- \
 	  $(ORFS) $(LATE_REPAIR) $(ECO_SETTINGS) do-route
 
 final: route

@@ -4,7 +4,9 @@
 # here routes only what the ECO changed. A fresh session reading a routed database has no such
 # picture: in run route-e the ECO's router, started that way, went over every net of the block
 # again on top of the old wires and held 1,846,750 violations and 44.7 GB at half of its first
-# pass, and was stopped.
+# pass, and was stopped. That session had extracted the database before routing, which rewrites
+# every wire (see below), so the fresh session's figure may come from that and not from the
+# session itself; this has not been tried again.
 
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
@@ -25,21 +27,35 @@ proc memory_note {step} {
 memory_note "after the router's last pass"
 
 # Extracted parasitics
-# extract_parasitics fills the database only, and the timer sees nothing of it until the SPEF is
-# read back, once for each corner. The SDC comes between two reads: its port budgets count from the
-# clock arrival on these wires, and a port load set after a SPEF is not timed until it is read again.
+# extract_parasitics re-encodes the wire of every routed net (odb's orderWires) and drops the
+# router's patches on the way: in run route-f the second router call read, and the route stage wrote,
+# wires without the M2 patches over V1 cuts (V1.M2.EN.2, corner spacing, M2 pieces lost in the
+# GDS). So extraction never runs in this session: flow/extract.tcl extracts a written copy of the
+# database in a session of its own, and this session reads back only the SPEF.
+# The timer sees the SPEF once it is read, once for each corner. The SDC comes between two reads:
+# its port budgets count from the clock arrival on these wires, and a port load set after a SPEF is
+# not timed until it is read again.
 proc annotate {spef} {
   foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $spef
   }
 }
-proc extract {spef} {
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  log_cmd write_spef $spef
+proc extract {spef odb} {
+  set log $::env(LOG_DIR)/[file rootname [file tail $spef]]_extract.log
+  utl::report "Extracting $odb into $spef in a session of its own (log $log)"
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  file delete $spef
+  if {[catch {exec openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl >& $log} message]} {
+    error "Extraction of $odb failed ($message); see $log"
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "Extraction of $odb wrote no SPEF; see $log"
+  }
   annotate $spef
 }
-define_process_corner -ext_model_index 0 X
-extract $::env(RESULTS_DIR)/5_2_eco_before.spef
+# The router's own result, written by flow/post_detail_route.tcl just before this script
+extract $::env(RESULTS_DIR)/5_2_eco_before.spef $::env(RESULTS_DIR)/5_2_route_router.odb
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(FLOW_SDC)
 annotate $::env(RESULTS_DIR)/5_2_eco_before.spef
@@ -217,7 +233,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # New and changed nets keep placement estimates, as in the clock balance above. Without a source
 # the resizer times the new nets with no wire at all (EST-0027).
 log_cmd repair_design -slew_margin [env_or ECO_SLEW_MARGIN 10] -cap_margin [env_or ECO_CAP_MARGIN 10] -verbose
-log_cmd repair_timing -setup -setup_margin [env_or ECO_SETUP_MARGIN 5] -verbose
+log_cmd repair_timing -setup -setup_margin [env_or ECO_SETUP_MARGIN 15] -verbose
 log_cmd repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN 5] -max_buffer_percent 40 -verbose
 
 # Legalisation of what changed
@@ -411,7 +427,9 @@ if {$violations} {
   utl::warn FLW 986 "$violations router violations remain after the ECO's detailed routing"
 }
 
-extract $::env(RESULTS_DIR)/5_2_eco_after.spef
+log_cmd write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
+extract $::env(RESULTS_DIR)/5_2_eco_after.spef $::env(RESULTS_DIR)/5_2_eco_routed.odb
+file delete $::env(RESULTS_DIR)/5_2_eco_routed.odb
 set gap [clock_gap]
 summary "ECO after detailed routing (extracted), $violations router violations" [timing_figures] $gap
 if {abs($gap) > $gap_limit} {
