@@ -331,15 +331,18 @@ The state column says what the covering run showed on the current RTL, or that i
      - The tail walk counts the loads of every net it would carry along, the port's own net first, and stops at the first net with any load besides the scan path.
        Sign-off's equivalence check runs on the tree stage's database before routing starts, so that a fault of this kind costs a tree stage and not a whole route.
      - sign-off equiv on the tree stage's database, gatesim on the final netlist
-     - fixed in ``flow/scan_leaf_order.tcl``: with the fix, sign-off's equivalence check passes on a tree stage rerun from route-f's placed database (all registers equal). The old net of a port that keeps functional loads is renamed, since a net that kept the port's name tied those loads to the port again (68 registers differed on the first try). The equivalence check before routing is not yet part of ``make``, and route-f's routed database has the fault
+     - fixed in ``flow/scan_leaf_order.tcl``: with the fix, sign-off's equivalence check passes on a tree stage rerun from route-f's placed database (all registers equal). The old net of a port that keeps functional loads is renamed, since a net that kept the port's name tied those loads to the port again (68 registers differed on the first try). Sign-off's equivalence check on the tree stage's database is now ``make equiv-cts`` (``scripts/equiv_cts``), which the route stage waits for; it failed on route-f's tree stage database (34 registers) and passed on the rerun with the fix. Route-f's routed database has the fault
    * - R5.17
      - high
      - The ECO's second ``detailed_route`` call inside the route session ended with 0 violations by its own count, but the layout it left breaks the kit's rules.
        Sign-off on run route-f found corner spacing on M2 to M7 (14,026 in the routing check), 34,438 ``V1.M2.EN.2``, 3,514 ``M3.S.6`` and 691 ``M2.S.6`` markers in 126 of the 630 DRC windows, and 15 M2 wires, vias or pins of the database missing from the GDS.
        The router's own database of the same run (``5_2_route_router.odb``), filled and streamed without the ECO, passed the same DRC windows, so the fault comes with the second call.
        The GDS merge of route-f warned 16 times of M2 paths with short-edged begin or end segments in the final DEF, one of them at (81.585, 81.963) um beside a missing wire at (80.934, 81.963) um, and gave no such warning on the router's own database.
-       The cause is not found; in route-e's ECO the router was started in a fresh session and never finished.
-     - Find which settings or state the second call lacks (the route stage's ``detailed_route`` arguments, via generation and the PDN via repair are candidates) by running the ECO on a copy of the router's database with one change at a time and sign-off's DRC on the small set of windows that hold the markers.
-       Until then the ECO's result is judged by sign-off's routing and DRC checks and is not a hand-off.
+       Cause, found after the run: the ECO called ``extract_parasitics`` in the route session, before its repair and again after its router.
+       Extraction re-encodes the wire of every routed net (odb's ``orderWires``, a known open fault of the tool) and drops the router's patches.
+       Written as DEF, route-f's router database holds 212,620 ``RECT`` patches (mostly M2 over V1 cuts) in 2.82 million lines of nets; the same database after one ``extract_parasitics`` in a session holds 1,262 patches in 0.65 million lines, the count and encoding of route-f's final database.
+       So the ECO's router started from wires without their patches, and the extraction after it stripped the router's new patches again before ``5_2_route.odb`` was written.
+     - The ECO never extracts in the route session: ``flow/extract.tcl`` extracts a written copy of the database in a session of its own, and the route session reads back only the SPEF.
+       The SPEF so made from route-f's router database equals the one that route-f's session wrote, line for line after the header, so the ECO's timing is unchanged.
      - sign-off routing, drc and lvs on the next route run
-     - open
+     - fixed in ``flow/eco.tcl`` and ``flow/extract.tcl`` (read, and the extraction step run alone on route-f's router database, and once on a missing database, where it stops the stage); no routed database has the fix yet
