@@ -233,6 +233,52 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # New and changed nets keep placement estimates, as in the clock balance above. Without a source
 # the resizer times the new nets with no wire at all (EST-0027).
 log_cmd repair_design -slew_margin [env_or ECO_SLEW_MARGIN 10] -cap_margin [env_or ECO_CAP_MARGIN 10] -verbose
+
+# Output ports that repair_design leaves over the slew limit. In run route-f it found the one at
+# mac_data[511] (a BUFx2 84 um from its port, which sits beside the header cache's macros: 334 ps
+# against 320 ps at the slow corner, 22 fF of wire) and changed nothing. The buffer that drives such
+# a port goes up one size at a time until the port's slew is within the slew margin of its limit.
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc port_slew {port} {
+  set port [get_ports $port]
+  expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}
+}
+proc slew_violators {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators -max_count 100000}
+  set found [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+      dict set found $pin $limit
+    } elseif {[string match *VIOLATED* $line]} {
+      error "unread line of the slew report: $line"
+    }
+  }
+  return $found
+}
+set port_resized 0
+dict for {port limit} [slew_violators] {
+  if {[string first / $port] >= 0 || [get_ports -quiet $port] eq ""} continue
+  set target [expr {$limit * (1 - [env_or ECO_SLEW_MARGIN 10] / 100.0)}]
+  set bterm [$block findBTerm $port]
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size flavour]} {
+    utl::warn FLW 987 "Output port $port is over its slew limit and not driven by a buffer"
+    continue
+  }
+  set before [port_slew $port]
+  foreach larger [lrange $buffer_sizes [expr {[lsearch $buffer_sizes $size] + 1}] end] {
+    if {[port_slew $port] <= $target} break
+    set master ${larger}_ASAP7_75t_$flavour
+    if {[get_lib_cells -quiet */$master] eq ""} continue
+    log_cmd replace_cell [$driver getName] $master
+    incr port_resized
+  }
+  utl::report [format "Port %s: %s now %s, slew %.1f ps before, %.1f ps after, limit %.1f ps" $port \
+    [$driver getName] [[$driver getMaster] getName] $before [port_slew $port] $limit]
+}
 log_cmd repair_timing -setup -setup_margin [env_or ECO_SETUP_MARGIN 15] -verbose
 log_cmd repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN 5] -max_buffer_percent 40 -verbose
 
