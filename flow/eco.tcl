@@ -255,30 +255,37 @@ proc slew_violators {} {
   }
   return $found
 }
-set port_resized 0
-dict for {port limit} [slew_violators] {
-  if {[string first / $port] >= 0 || [get_ports -quiet $port] eq ""} continue
-  set target [expr {$limit * (1 - [env_or ECO_SLEW_MARGIN 10] / 100.0)}]
-  set bterm [$block findBTerm $port]
-  set driver ""
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+# In a procedure, so that its names stay local: at global level its "before" overwrote the ECO's
+# timing figures of the same name, and the route stage of run route-g stopped at the summary.
+proc repair_port_slew {buffer_sizes} {
+  set block [ord::get_db_block]
+  set resized 0
+  dict for {port limit} [slew_violators] {
+    if {[string first / $port] >= 0 || [get_ports -quiet $port] eq ""} continue
+    set target [expr {$limit * (1 - [env_or ECO_SLEW_MARGIN 10] / 100.0)}]
+    set bterm [$block findBTerm $port]
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size flavour]} {
+      utl::warn FLW 987 "Output port $port is over its slew limit and not driven by a buffer"
+      continue
+    }
+    set slew_before [port_slew $port]
+    foreach larger [lrange $buffer_sizes [expr {[lsearch $buffer_sizes $size] + 1}] end] {
+      if {[port_slew $port] <= $target} break
+      set master ${larger}_ASAP7_75t_$flavour
+      if {[get_lib_cells -quiet */$master] eq ""} continue
+      log_cmd replace_cell [$driver getName] $master
+      incr resized
+    }
+    utl::report [format "Port %s: %s now %s, slew %.1f ps before, %.1f ps after, limit %.1f ps" $port \
+      [$driver getName] [[$driver getMaster] getName] $slew_before [port_slew $port] $limit]
   }
-  if {$driver eq "" || ![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size flavour]} {
-    utl::warn FLW 987 "Output port $port is over its slew limit and not driven by a buffer"
-    continue
-  }
-  set before [port_slew $port]
-  foreach larger [lrange $buffer_sizes [expr {[lsearch $buffer_sizes $size] + 1}] end] {
-    if {[port_slew $port] <= $target} break
-    set master ${larger}_ASAP7_75t_$flavour
-    if {[get_lib_cells -quiet */$master] eq ""} continue
-    log_cmd replace_cell [$driver getName] $master
-    incr port_resized
-  }
-  utl::report [format "Port %s: %s now %s, slew %.1f ps before, %.1f ps after, limit %.1f ps" $port \
-    [$driver getName] [[$driver getMaster] getName] $before [port_slew $port] $limit]
+  return $resized
 }
+repair_port_slew $buffer_sizes
 log_cmd repair_timing -setup -setup_margin [env_or ECO_SETUP_MARGIN 15] -verbose
 log_cmd repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN 5] -max_buffer_percent 40 -verbose
 
