@@ -331,7 +331,7 @@ The state column says what the covering run showed on the current RTL, or that i
      - The tail walk counts the loads of every net it would carry along, the port's own net first, and stops at the first net with any load besides the scan path.
        Sign-off's equivalence check runs on the tree stage's database before routing starts, so that a fault of this kind costs a tree stage and not a whole route.
      - sign-off equiv on the tree stage's database, gatesim on the final netlist
-     - fixed in ``flow/scan_leaf_order.tcl``: with the fix, sign-off's equivalence check passes on a tree stage rerun from route-f's placed database (all registers equal). The old net of a port that keeps functional loads is renamed, since a net that kept the port's name tied those loads to the port again (68 registers differed on the first try). Sign-off's equivalence check on the tree stage's database is now ``make equiv-cts`` (``scripts/equiv_cts``), which the route stage waits for; it failed on route-f's tree stage database (34 registers) and passed on the rerun with the fix. Route-f's routed database has the fault
+     - fixed in ``flow/scan_leaf_order.tcl``: with the fix, sign-off's equivalence check passes on a tree stage rerun from route-f's placed database (all registers equal). The old net of a port that keeps functional loads is renamed, since a net that kept the port's name tied those loads to the port again (68 registers differed on the first try). Sign-off's equivalence check on the tree stage's database is now ``make equiv-cts`` (``scripts/equiv_cts``), which the route stage waits for; it failed on route-f's tree stage database (34 registers) and passed on the rerun with the fix. In run route-g it passed before routing, and sign-off's equiv, rtl and gatesim passed on the router's own database after fill
    * - R5.17
      - high
      - The ECO's second ``detailed_route`` call inside the route session ended with 0 violations by its own count, but the layout it left breaks the kit's rules.
@@ -345,4 +345,4 @@ The state column says what the covering run showed on the current RTL, or that i
      - The ECO never extracts in the route session: ``flow/extract.tcl`` extracts a written copy of the database in a session of its own, and the route session reads back only the SPEF.
        The SPEF so made from route-f's router database equals the one that route-f's session wrote, line for line after the header, so the ECO's timing is unchanged.
      - sign-off routing, drc and lvs on the next route run
-     - fixed in ``flow/eco.tcl`` and ``flow/extract.tcl`` (read, and the extraction step run alone on route-f's router database, and once on a missing database, where it stops the stage); no routed database has the fix yet
+     - fixed in ``flow/eco.tcl`` and ``flow/extract.tcl``: in run route-g both extractions ran in sessions of their own; the ECO's routed result of that run was lost to another fault (a name clash in the new port slew step, fixed in commit 27d554f), so sign-off's routing, DRC and LVS have passed only on the router's own database (route-g), and not yet on a database after the ECO's router

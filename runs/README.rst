@@ -154,11 +154,22 @@ Cells are placed standard cells without taps, and the SLVT share is counted the 
      - 293.8 x 196.0
      - 115,383
      - 1.6%
+   * - `route-g <route-g.rst>`_
+     - 0760e8e
+     - routed (0 violations); the route stage stopped after the ECO's router (name clash, fixed after the run); the router's own database filled, streamed and signed off in a scratch folder
+     - -25.8 (sign-off, no ECO)
+     - -0.58
+     - -8.9 (sign-off, FF, no ECO)
+     - 0 (global routing)
+     - passes (126 windows); routing and LVS pass; function equal to the RTL
+     - 293.8 x 196.0
+     - 115,136
+     - 1.6%
 
 In place-3 the setup figures are those of the scan enable, which the flow SDC then timed at the functional period.
 Timed again with the corrected SDC, the same database gives -111.0 ps and -2.6 ns (see its record).
 
-``place_latest.png`` is the layout of place-3, and ``final_latest.png`` the routed layout of route-f.
+``place_latest.png`` is the layout of place-3, and ``final_latest.png`` the routed layout of route-g (the router's own database, no ECO).
 Standard cells are blue, SRAMs red, M9 straps grey and the reserved M7 bands green.
 
 The choice of ``SKID_DEPTH`` from the first synthesis and the throughput run is recorded in `skid_depth <skid_depth.rst>`_.

@@ -9,18 +9,17 @@ The block is one flat level, `sundew_enc`, with 12 SRAM macros (eight `fakeram_2
 ## Status
 
 **Not signed off.**
-The full-size block goes from RTL to a routed GDS with one `make NUM_CORES=8 signoff`, and the last run, route-f, went through every stage from a clean clone in about 4 h 35 min on 8 threads within the machine's 48 GB (stage peak 40.2 GB, no swap).
-Its router reached 0 violations in 1 h 38 min, and the ECO inside the route session took setup at SS from -22.4 ps to -7.5 ps (1 endpoint), hold at FF from -9.6 ps to +1.1 ps, the slew misses from 59 pins to 1 and the clk_axi gap from +39.1 ps to +1.7 ps, with 0 violations by its router's own count.
-Sign-off on route-f ended SIGNOFF FAIL with 17 checks passed, and every own check passed.
-Two faults keep route-f from being a hand-off:
+The full-size block goes from RTL to a routed GDS with one `make NUM_CORES=8 signoff`.
+The last run, route-g (clean clone, every stage with the inputs of commit e097170), carried the fixes for the two faults that kept route-f from being a hand-off:
 
-- The scan re-stitch after the tree moved the net of `scan_out[13]`, which also fed functional loads, to the new chain tail, so 34 registers differ from the RTL (design review R5.16). The script is fixed, and sign-off's equivalence check passes on a tree stage rerun with the fix, but no routed database has it.
-- The ECO's second router call in the route session left geometry that sign-off's routing, DRC and LVS checks reject (corner spacing on M2 to M7, `V1.M2.EN.2`, 15 wires missing from the GDS), although the router counted none (R5.17). The router's own database of the same run passed the same DRC windows. The cause is not found.
+- The scan re-stitch fault (design review R5.16) is fixed, and `make equiv-cts` now runs sign-off's equivalence check on the tree stage before routing. In route-g it passed there, and sign-off's equiv, rtl and gatesim passed on the routed database.
+- The cause of route-f's routing, DRC and LVS faults (R5.17) was found: the ECO ran `extract_parasitics` in the route session, and extraction re-encodes every routed wire and drops the router's patches (212,620 patches in route-f's router database, 1,262 after one extraction). Extraction now runs in a session of its own on a written copy (`flow/extract.tcl`).
 
-Setup (-7.5 ps on one endpoint), the slew of `mac_data[511]` (334 ps) and the clk port skew (61.6 ps against 50 ps) are also open, and power and IR were not measured because the workload fails on the faulty netlist.
-Every open item is a row in `signoff/pending` with its figure and cause.
+Route-g's router reached 0 violations (1 h 55 min, peak 33.1 GB), and the ECO in the route session repaired setup to +15.2 ps and hold to +5.1 ps on its estimates and routed clean, but the stage then stopped on a Tcl name clash in the ECO's new port slew step, and the ECO's routed result was lost (fixed in commit 27d554f, not rerun).
+The router's own database was therefore filled, streamed and judged by the whole sign-off in a scratch folder: routing, DRC (126 windows), LVS, equiv, rtl, gatesim and power pass there; slack, electrical and clocks fail because that database has no ECO, and static IR at the workload reads 3.94% on VDD and 3.18% on VSS against 3%.
+Every open item is a row in `signoff/pending` with its figure and cause; the next step is one more `make signoff`, whose ECO result has not been seen on a database that sign-off's routing and DRC checks judge.
 
-Figures name their run: route-b (RTL freeze commit 0760e8e, flow of commit 919fef8), route-e (commit 146a3ef through routing, final stage and sign-off from d7a5b1a, no ECO), route-f (clean clone; synthesis at commit a8bb116 and every later stage with the inputs of commit 452c37e, whole `make signoff`), ir-grid (own IR analysis of the mesh, commit 393c9f2) and grid-drc (sign-off DRC on the floorplan's grid, commit 3d570ff). Records are in `runs/`.
+Figures name their run: route-b (RTL freeze commit 0760e8e, flow of commit 919fef8), route-e (commit 146a3ef through routing, no ECO), route-f (clean clone, inputs of commit 452c37e, whole `make signoff`), route-g (clean clone, inputs of commit e097170; route stage stopped after the ECO's router, sign-off on the router's own database), ir-grid (commit 393c9f2) and grid-drc (commit 3d570ff). Records are in `runs/`.
 
 ## RTL freeze
 
@@ -41,31 +40,32 @@ The locked size setting `cells = 98000`, twice the estimate, is met with the che
 |---|---|---|---|
 | latency, start beat in to first beat out | at most 12 cycles | 9 cycles | bench `test=latency` (fails over 12), sign-off record of route-f |
 | output throughput | one 64-byte beat a cycle | 100% at SKID_DEPTH 5 (94% at 4) | bench `test=workload` (fails below 100), sign-off record of route-f |
-| function of the final netlist | as the RTL | fails: 34 registers differ (re-stitch fault R5.16, fixed in the script after the run) | route-f, sign-off equiv, rtl, gatesim |
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | -7.5 ps on 1 of 50,147 endpoints (`ip_pair_q[32]` to `header[225]`) after the ECO | route-f, sign-off slack |
-| hold, FF, 10 ps | met | met at every corner in both modes | route-f, sign-off slack |
-| routing | clean | router 0 violations after 6 passes (1 h 38 min, peak 33.7 GB); the ECO's router call then left 14,026 corner-spacing faults (R5.17) | route-f, sign-off routing |
-| DRC | clean | fails after the ECO: `V1.M2.EN.2` 34,438, `M3.S.6` 3,514, `M2.S.6` 691 and more in 126 of 630 windows; the router's own database passes the same windows; the grid passes (grid-drc) | route-f, grid-drc |
-| LVS | clean | 15 M2 wires of the database missing from the GDS after the ECO (R5.17) | route-f, sign-off lvs |
-| static IR drop | at most 3% per rail | not measured by sign-off since route-b (workload fails on the faulty netlist); own analysis of the M8 mesh: 2.32% and 1.69% | ir-grid |
-| slew | 320 ps | 1 pin over at SS: `mac_data[511]`, 334.4 ps | route-f, sign-off electrical |
-| clk port skew | at most 50 ps | 61.6 ps at SS (353 of 1,132 port registers) | route-f, sign-off clocks |
-| clk_axi against clk | within 20 ps | +1.7 ps | route-f, own clock check |
+| function of the final netlist | as the RTL | equal: sign-off equiv, rtl and gatesim pass on the router's own database | route-g |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | route-f after its ECO: -7.5 ps on 1 of 50,147 endpoints; route-g without the ECO: -25.8 ps on 87 (the ECO's result was lost) | route-f, route-g, sign-off slack |
+| hold, FF, 10 ps | met | route-f after its ECO: met; route-g without the ECO: -8.9 ps on 35 endpoints | route-f, route-g, sign-off slack |
+| routing | clean | router 0 violations after 6 passes (1 h 55 min, peak 33.1 GB); sign-off routing passes on the router's own database | route-g |
+| DRC | clean | passes on the router's own database (126 of 630 windows); the grid passes (grid-drc) | route-g, grid-drc |
+| LVS | clean | passes on the router's own database | route-g |
+| static IR drop | at most 3% per rail | VDD 3.94%, VSS 3.18% at the bench's workload, worst beside the tunnel-table macros | route-g, sign-off ir |
+| slew | 320 ps | route-f after its ECO: 1 pin (`mac_data[511]`, 334.4 ps; the ECO now sizes its buffer, 273.4 ps in route-g's ECO before its router); route-g without the ECO: 106 pins at SS | route-f, route-g |
+| clk port skew | at most 50 ps | 61.6 ps at SS in route-f (353 of 1,132 port registers, 343 of them the tm_data input registers on a gated clock that arrives early) | route-f, sign-off clocks |
+| clk_axi against clk | within 20 ps | route-f after its ECO: +1.7 ps; route-g without the ECO: +33.8 ps | route-f, route-g, own clock check |
 | hold buffers on scan links | | 2,731 after the tree (17,915 in route-b) | route-f |
 | outline | die at most 59,720 um2 | 298.08 x 200.34 um, 59,717 um2 | route-f |
-| M7 reservation, SLVT, utilisation, scan shift, four-state reset | own checks | M7 bands 6 of 6; SLVT 1.6%; cells and macros 52.3% of the core; chains 1,614/1,615 and 90, 16 of 16 shift; 19 of 19 | route-f |
+| M7 reservation, SLVT, utilisation, scan shift, four-state reset | own checks | M7 bands 6 of 6; SLVT 1.6%; cells and macros 52.3% of the core; chains 1,614/1,615 and 90, 16 of 16 shift; 19 of 19 | route-g |
 | macro list | only shapes of the new release | 8 fakeram_256x128 and 4 fakeregfile_128x64 | CI macro-list test, route-f |
 | coverage | 90% lines and branches | 100% lines, 99.3% branches | sign-off coverage |
 
 ## Known weaknesses
 
-- Run route-f's routed database carries the re-stitch fault (R5.16) and the ECO router's geometry faults (R5.17), so it is not a hand-off, and no release has been made.
-- The ECO's second router call in the route session still visits the whole die in its first pass (13,110 violations, 23 min) and takes the session to 39.2 GB, 8 GB under the machine's 48 GB (R5.10).
-- Sign-off's equivalence check is not run by `make` on the tree stage's database before routing, so a fault of the scan re-stitch is first seen after about three hours.
-- The SRAM stacks are one cut per via layer (R5.9), and no current figure for a single cut has been measured on the routed grid.
+- No routed database has both the ECO and a sign-off that judges its routing: route-f's ECO result broke routing, DRC and LVS (cause fixed, R5.17), and route-g's was lost to the name clash (fixed in commit 27d554f). The ECO's router call after the fix has not been judged by sign-off's routing and DRC checks yet.
+- The ECO's second router call still visits the whole die in its first pass (12,841 violations, 28 min in route-g) and takes the session to 39.4 GB, 8 GB under the machine's 48 GB (R5.10). The extraction fix did not shorten it.
+- If the route stage fails after the router, its two hours are lost except `5_2_route_router.odb`, and the ECO's routed database is not kept; route-g lost 1 h 7 min of ECO routing that way.
+- Static IR at the workload is over the 3% bound on both rails in route-g (VDD 3.94%, VSS 3.18%) at the tunnel-table macros on the west edge; the cause is not analysed, and the one-cut SRAM stacks (R5.9) are a candidate.
+- The tm_data input registers sit on a gated clock that arrives about 51 ps ahead of the block's mean, so clk port skew at SS is over its bound (61.6 ps in route-f); no CTS or ECO change for it has been tried.
 - The M8 mesh keeps openings that break the kit rules M8.S.6, M8.S.8 and M8.W.2, which sign-off does not judge (R5.13), and two cases that this floorplan does not reach could draw short pieces (R5.14, R5.15).
-- The header-cache SRAMs are clocked 102 to 115 ps ahead of their earliest read register, within the clock check's 150 ps; the address path's share of that lead is not yet judged (R5.2).
-- Hand-off views of route-f were read back by OpenROAD (`runs/views-route-f.rst`), but they come from a database that is not a hand-off.
+- The header-cache SRAMs are clocked 96 to 108 ps ahead of their earliest read register, within the clock check's 150 ps; the address path's share of that lead is not yet judged (R5.2).
+- Hand-off views were last built and read back on route-f (`runs/views-route-f.rst`), a database that is not a hand-off; none were built from route-g.
 - Mutant survivors that no port-level test sees are explained in `doc/verification.rst`.
 
 ## Tools
