@@ -54,7 +54,7 @@ Detailed routing
     [INFO DRT-0199]   Number of violations = 0.
     [INFO DRT-0267] cpu time = 14:40:52, elapsed time = 01:54:30, memory = 28177.27 (MB), peak = 33110.25 (MB)
 
-The router took 16 min longer than in route-f (1 h 38 min); the CI run shared the machine for the first 20 min of the route stage.
+The router took 16 min longer than in route-f (1 h 38 min) on the same thread count; nothing else of size ran beside it, and the cause was not looked into.
 
 ECO in the route session
 ------------------------
@@ -125,7 +125,7 @@ What fails on this database:
      - VDD 3.94% (27.6 mV at ``sram_clock_leaf_9``, 12.2, 33.8 um), VSS 3.18% (22.3 mV at ``sram_clock_leaf_15``, 24.7, 67.5 um), against 3%
      - first sign-off IR on the present grid with the bench's workload; both worst points lie at the tunnel-table macros at the west edge; not analysed yet
    * - clocks
-     - not finished when this record was first committed; see the follow-up below
+     - port skew of clk at SS 59.6 ps against 50 ps (``u_input_reg/in_data[235]`` at 395.7 ps against a mean of 455.3 ps), 253 of 1,132 port registers over; every other clock item passes
      - the tm_data input registers sit on the gated clock below ``u_input_reg/u_gate``, whose subtree arrives early
 
 Over the func mode at SS in route-f, the 512 ``u_input_reg/in_data`` registers arrive 51.4 ps ahead of the block's mean clock arrival on average (30.7 to 61.6 ps), and 343 of the 353 port registers over the bound are theirs; they are the loads of the gated clock ``u_input_reg/gclk`` below ``u_input_reg/u_gate/u_icg``, placed at the west edge.
@@ -144,3 +144,11 @@ Run in a second clone at commit e097170 on the same work folder:
 - four-state reset run: 19 of 19
 
 The first call of the utilisation check there failed for want of the floorplan's database in the scratch folder (a link to it was then added); that was a fault of the scratch set-up, not of the design.
+
+Sign-off's verdict on the router's own database, and its figures::
+
+    SIGNOFF FAIL sundew_enc (not signed off): 17 passed; failed: gatesim, equiv, rtl, routing, power, drc, lvs; open: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... cell_area_um2=17731 wire_length_um=1.1709e+06 power_mw=49.553 period_ns=1 setup_slack_ns=-0.025793 hold_slack_ns=-0.008905 ...
+
+The seven checks in the failed list fail only on their stale pending rows.
+Power at the bench's workload is 49.6 mW (route-b 50.3 mW); record fails on the moved cell area and setup figures and on the new ``power_mw`` figure, as its pending row says.

@@ -16,7 +16,7 @@ The last run, route-g (clean clone, every stage with the inputs of commit e09717
 - The cause of route-f's routing, DRC and LVS faults (R5.17) was found: the ECO ran `extract_parasitics` in the route session, and extraction re-encodes every routed wire and drops the router's patches (212,620 patches in route-f's router database, 1,262 after one extraction). Extraction now runs in a session of its own on a written copy (`flow/extract.tcl`).
 
 Route-g's router reached 0 violations (1 h 55 min, peak 33.1 GB), and the ECO in the route session repaired setup to +15.2 ps and hold to +5.1 ps on its estimates and routed clean, but the stage then stopped on a Tcl name clash in the ECO's new port slew step, and the ECO's routed result was lost (fixed in commit 27d554f, not rerun).
-The router's own database was therefore filled, streamed and judged by the whole sign-off in a scratch folder: routing, DRC (126 windows), LVS, equiv, rtl, gatesim and power pass there; slack, electrical and clocks fail because that database has no ECO, and static IR at the workload reads 3.94% on VDD and 3.18% on VSS against 3%.
+The router's own database was therefore filled, streamed and judged by the whole sign-off in a scratch folder: routing, DRC (126 windows), LVS, equiv, rtl, gatesim and power (49.6 mW at the workload) pass there; slack, electrical and clocks fail because that database has no ECO, and static IR at the workload reads 3.94% on VDD and 3.18% on VSS against 3%.
 Every open item is a row in `signoff/pending` with its figure and cause; the next step is one more `make signoff`, whose ECO result has not been seen on a database that sign-off's routing and DRC checks judge.
 
 Figures name their run: route-b (RTL freeze commit 0760e8e, flow of commit 919fef8), route-e (commit 146a3ef through routing, no ECO), route-f (clean clone, inputs of commit 452c37e, whole `make signoff`), route-g (clean clone, inputs of commit e097170; route stage stopped after the ECO's router, sign-off on the router's own database), ir-grid (commit 393c9f2) and grid-drc (commit 3d570ff). Records are in `runs/`.
@@ -48,7 +48,7 @@ The locked size setting `cells = 98000`, twice the estimate, is met with the che
 | LVS | clean | passes on the router's own database | route-g |
 | static IR drop | at most 3% per rail | VDD 3.94%, VSS 3.18% at the bench's workload, worst beside the tunnel-table macros | route-g, sign-off ir |
 | slew | 320 ps | route-f after its ECO: 1 pin (`mac_data[511]`, 334.4 ps; the ECO now sizes its buffer, 273.4 ps in route-g's ECO before its router); route-g without the ECO: 106 pins at SS | route-f, route-g |
-| clk port skew | at most 50 ps | 61.6 ps at SS in route-f (353 of 1,132 port registers, 343 of them the tm_data input registers on a gated clock that arrives early) | route-f, sign-off clocks |
+| clk port skew | at most 50 ps | 59.6 ps at SS in route-g (253 of 1,132 port registers; in route-f 343 of 353 over were the tm_data input registers on a gated clock that arrives early) | route-g, route-f, sign-off clocks |
 | clk_axi against clk | within 20 ps | route-f after its ECO: +1.7 ps; route-g without the ECO: +33.8 ps | route-f, route-g, own clock check |
 | hold buffers on scan links | | 2,731 after the tree (17,915 in route-b) | route-f |
 | outline | die at most 59,720 um2 | 298.08 x 200.34 um, 59,717 um2 | route-f |
@@ -62,7 +62,7 @@ The locked size setting `cells = 98000`, twice the estimate, is met with the che
 - The ECO's second router call still visits the whole die in its first pass (12,841 violations, 28 min in route-g) and takes the session to 39.4 GB, 8 GB under the machine's 48 GB (R5.10). The extraction fix did not shorten it.
 - If the route stage fails after the router, its two hours are lost except `5_2_route_router.odb`, and the ECO's routed database is not kept; route-g lost 1 h 7 min of ECO routing that way.
 - Static IR at the workload is over the 3% bound on both rails in route-g (VDD 3.94%, VSS 3.18%) at the tunnel-table macros on the west edge; the cause is not analysed, and the one-cut SRAM stacks (R5.9) are a candidate.
-- The tm_data input registers sit on a gated clock that arrives about 51 ps ahead of the block's mean, so clk port skew at SS is over its bound (61.6 ps in route-f); no CTS or ECO change for it has been tried.
+- The tm_data input registers sit on a gated clock that arrives about 51 ps ahead of the block's mean, so clk port skew at SS is over its bound (59.6 ps in route-g, 61.6 ps in route-f); no CTS or ECO change for it has been tried.
 - The M8 mesh keeps openings that break the kit rules M8.S.6, M8.S.8 and M8.W.2, which sign-off does not judge (R5.13), and two cases that this floorplan does not reach could draw short pieces (R5.14, R5.15).
 - The header-cache SRAMs are clocked 96 to 108 ps ahead of their earliest read register, within the clock check's 150 ps; the address path's share of that lead is not yet judged (R5.2).
 - Hand-off views were last built and read back on route-f (`runs/views-route-f.rst`), a database that is not a hand-off; none were built from route-g.
