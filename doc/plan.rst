@@ -665,6 +665,9 @@ Clock trees
 The tree has about 24,000 register sinks (24,307 scan flip-flops in both domains in run route-b) and 16 macro clock pins (one on each header macro, two on each regfile).
 Clock slew is checked before timing repair against the 60 ps limit at the typical corner.
 The port registers of each interface sit at one tree level so that their arrivals stay within the port-skew limit.
+The tree builder does not do this by itself for a gated subtree: the 512 ``tm_data`` input registers below the input register's clock gate came out about 51 ps ahead of the block's mean at SS on extracted wires (run route-f), against a bound of 50 ps.
+After the tree, the port registers of ``clk`` are grouped by the net below their clock gate, or by their leaf where none is gated, and a group whose earliest register is over 30 ps ahead of the mean on estimated wires gets a chain of buffers below its gate until its mean is within 10 ps of the block's.
+The 30 ps keeps room for extraction, which moved the input registers about 11 ps further ahead than the estimate in route-g (record cts-skew).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -765,6 +768,12 @@ On the fixed outline each net has 24 M9 straps and about 363 rails, which makes 
 The macros cover about a fifth of the core and have no rails, which leaves about 13,700.
 The grid step builds 13,598 stacks and leaves no crossing without one.
 
+The rails in the SRAM channels are only about 14 um long and cross one M9 strap of each net, so a crossing stack alone feeds them from one end.
+A channel rail also carries the SRAM clock leaf buffers, which switch every cycle and sit at the rail's far end beside the macro clock pins.
+Every rail end therefore gets a stack of its own where a same-net M9 strap lies over it or at most 1 um past it, of the same single-cut form, with V2 to V5 0.1 um inside the end and the M6 patch stepping to an M7 track under the strap.
+An end is left without one where that step would pass within 0.15 um of the other net's SRAM M5 strap, which leaves the VDD rails of the east-most header channel with one stack.
+The grid step builds 1,190 such stacks.
+
 We build the stacks this way because pdngen's own stack is as wide as the strap on every layer.
 With a 1.6 um stack at every same-net crossing and a strap of one net or the other every 6 um on average, the stacks blocked 1.6 / 6, about a quarter, of the vertical tracks on M3, M5 and M7 (about 44 M3 tracks under each strap).
 They also drew M7 shapes over the layer's 640 nm width limit.
@@ -841,7 +850,9 @@ The stack current grows with the pitch and the rail drop with its square, so a s
 It would halve the M9 straps that carry the current to the bump sites, though, and that mesh holds the rest of the budget, so we keep a strap of each net in every band period.
 With the 0.06 um M8 straps alone, sign-off's IR check on run route-b read 9.66% on VDD and 11.0% on VSS, nearly all of it in the west and east 50 um and at the macros, where current must travel sideways on M8.
 The mesh brought OpenROAD's own analysis after the tree, with the bump sites as sources and the bench's 50.3 mW, from 10.5% to 2.3% on VDD and from 10.9% to 1.7% on VSS (record ir-grid).
-Sign-off's IR check has not yet run on the mesh.
+Sign-off's IR check on run route-g, with the mesh and the bench's 49.6 mW, read 3.94% on VDD and 3.18% on VSS, both at SRAM clock leaf buffers in the tunnel-table channels.
+The budget above had assumed 10 uA a stack and a rail fed from both ends, but there four BUFx4 leaves on one channel rail drew about 82 uA through a single stack 10 um away, and rail and stack took 19 mV of the 26 mV at the worst pin (record ir-stacks).
+With the rail end stacks, OpenROAD's analysis after the tree reads 2.36% on VDD and 2.18% on VSS, with the clock cells at their own power, and sign-off's IR check has not yet run on that grid.
 
 Scan
 ----

@@ -1,4 +1,4 @@
-# After the clock tree: SRAM clock leaves, clk_axi balance, then the port budgets
+# After the clock tree: SRAM clock leaves, port register groups, clk_axi balance, then the port budgets
 # again against the built tree, timing repair and legalisation (SKIP_CTS_REPAIR_TIMING)
 
 global macro_clock_pins
@@ -165,6 +165,197 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Port register groups
+# Sign-off holds every register behind a data port to 5% of the period (50 ps) from the block's mean
+# clock arrival. A gated subtree can come out of the tree builder well ahead of the rest, as the
+# input register's did (about 51 ps early at the slow corner in route-f), so every early group of
+# port registers gets a chain of buffers at its root, below its clock gate, until its mean is within
+# 10 ps of the block's. A late group can't be mended here and is only reported.
+proc port_group_root {net} {
+  set leaf $net
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $leaf
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $net
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return $leaf
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Clock arrival of each clk register at the slow corner, from the figures of the SDC's block mean
+proc slow_arrivals {} {
+  set arrivals [dict create]
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $all clk] {
+    dict set arrivals [get_full_name [$pin instance]] [expr {1e12 * [dict get $corners slow]}]
+  }
+  return $arrivals
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc group_offsets {groups} {
+  set arrivals [slow_arrivals]
+  set mean [mean_of [dict values $arrivals]]
+  set offsets [dict create]
+  dict for {root members} $groups {
+    dict set offsets $root [expr {[mean_of [lmap name $members {dict get $arrivals $name}]] - $mean}]
+  }
+  return $offsets
+}
+
+proc delay_group {root count} {
+  global port_chain
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$block findNet $root]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -net $root -buffer_cell BUFx2_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name port_clock_delay_$port_chain -net_name port_clock_delay_$port_chain
+    incr port_chain
+  }
+}
+
+# Registers behind an output port, back through at most eight levels of logic
+# get_fanin crashes in a session with two corners, so the netlist is walked instead.
+proc driving_registers {port} {
+  set found {}
+  set frontier [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set seen [dict create]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {[$master isSequential]} {
+          lappend found $inst
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# scan_en and test_mode are constant in the functional mode
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+  if {[get_full_name $port] in {clk clk_axi scan_en test_mode}} continue
+  if {[get_property $port direction] eq "input"} {
+    lappend inputs $port
+  } else {
+    lappend outputs $port
+  }
+}
+set arrivals [slow_arrivals]
+set registers {}
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  if {[dict exists $arrivals [get_full_name [$pin instance]]]} {
+    lappend registers [sta::sta_to_db_inst [$pin instance]]
+  }
+}
+foreach port $outputs {
+  lappend registers {*}[driving_registers [get_full_name $port]]
+}
+
+# Registers by the net below their clock gate, or by their leaf where none is gated
+# The database escapes the brackets of flattened names and the timer does not.
+set groups [dict create]
+set seen [dict create]
+foreach inst $registers {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $arrivals $name] || [dict exists $seen $name]} continue
+  dict set seen $name 1
+  set root [port_group_root [[$inst findITerm CLK] getNet]]
+  dict lappend groups [$root getName] $name
+}
+utl::report "Port registers of clk: [dict size $seen] in [dict size $groups] groups"
+
+# A group is mended when its earliest register is over 30 ps ahead, 20 ps inside the bound, because
+# extraction moved the gated input registers about 11 ps further ahead than this estimate in route-g.
+set mean [mean_of [dict values $arrivals]]
+set early {}
+dict for {root members} $groups {
+  if {[tcl::mathfunc::min {*}[lmap name $members {dict get $arrivals $name}]] - $mean < -30} {
+    lappend early $root
+  }
+}
+global port_chain
+set port_chain 0
+set offsets [group_offsets $groups]
+set counts [dict create]
+set steps [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  set added [dict create]
+  foreach root $early {
+    set offset [dict get $offsets $root]
+    if {$offset > -10} continue
+    set step [expr {[dict exists $steps $root] ? [dict get $steps $root] : 15.0}]
+    set count [expr {max(1, int(0.7 * (-$offset - 5) / $step))}]
+    delay_group $root $count
+    dict set added $root $count
+  }
+  if {![dict size $added]} break
+  estimate_parasitics -placement
+  set left [group_offsets $groups]
+  dict for {root count} $added {
+    dict incr counts $root $count
+    dict set steps $root [expr {max(2.0, ([dict get $left $root] - [dict get $offsets $root]) / $count)}]
+  }
+  set offsets $left
+}
+foreach root $early {
+  utl::report [format "Port registers on %s: %d, mean %+.1f ps from the block's at the slow corner, %d buffers at the root" \
+    $root [llength [dict get $groups $root]] [dict get $offsets $root] [expr {[dict exists $counts $root] ? [dict get $counts $root] : 0}]]
+}
+
+set arrivals [slow_arrivals]
+set mean [mean_of [dict values $arrivals]]
+set worst 0.0
+dict for {root members} $groups {
+  foreach name $members {
+    set offset [expr {[dict get $arrivals $name] - $mean}]
+    if {abs($offset) >= abs($worst)} {
+      set worst $offset
+      set worst_name $name
+    }
+  }
+}
+utl::report [format "Port registers of clk at the slow corner: worst %+.1f ps from the mean (%s)" $worst $worst_name]
+if {abs($worst) > 30} {
+  utl::warn FLW 974 [format "Port register %s is %+.1f ps from the mean clock arrival" $worst_name $worst]
+}
 
 # clk_axi balance
 # clk_axi has a small tree of its own, about 290 ps earlier than clk's at the slow corner, so a

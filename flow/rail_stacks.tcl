@@ -37,14 +37,6 @@ proc add_patch {layer_name from to extension width} {
   return [list $low $high]
 }
 
-set via23 [$tech findVia VIA23]
-set via34 [$tech findVia VIA34]
-set via45 [$tech findVia VIA45]
-set via56 [$tech findVia VIA56]
-set via67 [$tech findVia VIA67]
-set via78 [$tech findVia VIA78]
-set via89 [$tech findVia VIA89]
-
 # Grid shapes
 # M8 shapes of the other net keep 0.06 um from a stack's M8 patch, and the strap vias of either
 # net 0.1 um, so that the patch never meets the M8 straps or their cut arrays.
@@ -92,9 +84,90 @@ proc m8_clear {m8_shapes net_name x_low x_high y_low y_high} {
   return 1
 }
 
+# Nearest track of a layer to a coordinate, within a range, or "" if the range holds none
+proc track_within {layer axis coord low high} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set first [expr {int(ceil(double($low - $origin) / $step))}]
+  set last [expr {int(floor(double($high - $origin) / $step))}]
+  if {$first > $last} {
+    return ""
+  }
+  set index [expr {max($first, min($last, round(double($coord - $origin) / $step)))}]
+  return [expr {$origin + $index * $step}]
+}
+
+# One stack from the rail at height y2 up to the M9 strap above x7
+proc add_stack {swire net_name x3 x5 x7 y2 strap_y0 strap_y1 m8_shapes} {
+  set tech [ord::get_db_tech]
+  set y4 [nearest_track M4 y $y2]
+  set y6 [nearest_track M6 y $y4]
+
+  # M8 landing on a nearby track clear of the straps, with the V8 cut's M9 enclosure inside the
+  # M9 strap: at the top rail it stood 27 nm past the strap's end (M9.L.1 at sign-off, run route-e)
+  set y8 ""
+  set base [nearest_track M8 y $y6]
+  foreach offset {0 -80 80 -160 160} {
+    set candidate [expr {$base + $offset}]
+    if {$candidate - 20 < $strap_y0 || $candidate + 20 > $strap_y1} continue
+    lassign [add_patch M8 $x7 $x7 27 40] low high
+    if {[m8_clear $m8_shapes $net_name $low $high [expr {$candidate - 20}] [expr {$candidate + 20}]]} {
+      set y8 $candidate
+      break
+    }
+  }
+  if {$y8 eq ""} {
+    return 0
+  }
+
+  odb::dbSBox_create $swire [$tech findVia VIA23] $x3 $y2 STRIPE
+  odb::dbSBox_create $swire [$tech findVia VIA34] $x3 $y4 STRIPE
+  odb::dbSBox_create $swire [$tech findVia VIA45] $x5 $y4 STRIPE
+  odb::dbSBox_create $swire [$tech findVia VIA56] $x5 $y6 STRIPE
+  odb::dbSBox_create $swire [$tech findVia VIA67] $x7 $y6 STRIPE
+  odb::dbSBox_create $swire [$tech findVia VIA78] $x7 $y8 STRIPE
+  odb::dbSBox_create $swire [$tech findVia VIA89] $x7 $y8 STRIPE
+
+  lassign [add_patch M3 $y2 $y4 17 18] low high
+  odb::dbSBox_create $swire [$tech findLayer M3] [expr {$x3 - 9}] $low [expr {$x3 + 9}] $high STRIPE
+  lassign [add_patch M4 $x3 $x5 23 24] low high
+  odb::dbSBox_create $swire [$tech findLayer M4] $low [expr {$y4 - 12}] $high [expr {$y4 + 12}] STRIPE
+  lassign [add_patch M5 $y4 $y6 27 24] low high
+  odb::dbSBox_create $swire [$tech findLayer M5] [expr {$x5 - 12}] $low [expr {$x5 + 12}] $high STRIPE
+  lassign [add_patch M6 $x5 $x7 27 32] low high
+  odb::dbSBox_create $swire [$tech findLayer M6] $low [expr {$y6 - 16}] $high [expr {$y6 + 16}] STRIPE
+  lassign [add_patch M7 $y6 $y8 27 32] low high
+  odb::dbSBox_create $swire [$tech findLayer M7] [expr {$x7 - 16}] $low [expr {$x7 + 16}] $high STRIPE
+  lassign [add_patch M8 $x7 $x7 27 40] low high
+  odb::dbSBox_create $swire [$tech findLayer M8] $low [expr {$y8 - 20}] $high [expr {$y8 + 20}] STRIPE
+  return 1
+}
+
+# SRAM M5 straps
+set sram_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDX] == round(0.12 * $dbu)} {
+        lappend sram_straps [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
 # Stacks
 set stacks 0
 set skipped 0
+set end_stacks 0
+set ends_left 0
+set reach [expr {round(1.0 * $dbu)}]
+set strap_margin [expr {round(0.06 * $dbu)}]
+set sram_clear [expr {round(0.15 * $dbu)}]
 foreach strap $straps {
   lassign $strap net_name strap_x0 strap_y0 strap_x1 strap_y1
   set net [$block findNet $net_name]
@@ -105,51 +178,68 @@ foreach strap $straps {
   foreach rail $rails {
     lassign $rail rail_net rail_x0 rail_y0 rail_x1 rail_y1
     if {$rail_net ne $net_name} continue
-    if {$rail_x0 > $x3 - 100 || $rail_x1 < $x7 + 100} continue
     set y2 [expr {($rail_y0 + $rail_y1) / 2}]
     if {$y2 < $strap_y0 || $y2 > $strap_y1} continue
-    set y4 [nearest_track M4 y $y2]
-    set y6 [nearest_track M6 y $y4]
 
-    # M8 landing on a nearby track clear of the straps, with the V8 cut's M9 enclosure inside the
-    # M9 strap: at the top rail it stood 27 nm past the strap's end (M9.L.1 at sign-off, run route-e)
-    set y8 ""
-    set base [nearest_track M8 y $y6]
-    foreach offset {0 -80 80 -160 160} {
-      set candidate [expr {$base + $offset}]
-      if {$candidate - 20 < $strap_y0 || $candidate + 20 > $strap_y1} continue
-      lassign [add_patch M8 $x7 $x7 27 40] low high
-      if {[m8_clear $m8_shapes $net_name $low $high [expr {$candidate - 20}] [expr {$candidate + 20}]]} {
-        set y8 $candidate
-        break
+    if {$rail_x0 <= $x3 - 100 && $rail_x1 >= $x7 + 100} {
+      if {[add_stack $swire $net_name $x3 $x5 $x7 $y2 $strap_y0 $strap_y1 $m8_shapes]} {
+        incr stacks
+      } else {
+        incr skipped
       }
-    }
-    if {$y8 eq ""} {
-      incr skipped
       continue
     }
 
-    odb::dbSBox_create $swire $via23 $x3 $y2 STRIPE
-    odb::dbSBox_create $swire $via34 $x3 $y4 STRIPE
-    odb::dbSBox_create $swire $via45 $x5 $y4 STRIPE
-    odb::dbSBox_create $swire $via56 $x5 $y6 STRIPE
-    odb::dbSBox_create $swire $via67 $x7 $y6 STRIPE
-    odb::dbSBox_create $swire $via78 $x7 $y8 STRIPE
-    odb::dbSBox_create $swire $via89 $x7 $y8 STRIPE
+    # Rail ends beside a strap
+    # A rail in an SRAM channel ends short of the strap centre on one side, and with a stack at
+    # the other strap alone it fed the clock leaf buffers beside the macro pins from 10 um away
+    # (3.9% static drop in route-g). Such an end gets a stack of its own that steps sideways on
+    # M6 to an M7 track under the strap, at most 1 um past the rail end.
+    if {$rail_x1 < $x7 + 100 && $strap_x0 - $rail_x1 <= $reach && $strap_x1 > $rail_x1} {
+      set limit [expr {$rail_x1 - 100}]
+      set top [track_within M7 x $limit [expr {$strap_x0 + $strap_margin}] [expr {$strap_x1 - $strap_margin}]]
+      set low [expr {$rail_x0 + 100}]
+      set high $limit
+    } elseif {$rail_x0 > $x3 - 100 && $rail_x0 - $strap_x1 <= $reach && $strap_x0 < $rail_x0} {
+      set limit [expr {$rail_x0 + 100}]
+      set top [track_within M7 x $limit [expr {$strap_x0 + $strap_margin}] [expr {$strap_x1 - $strap_margin}]]
+      set low $limit
+      set high [expr {$rail_x1 - 100}]
+    } else {
+      continue
+    }
+    set middle ""
+    set bottom ""
+    if {$top ne ""} {
+      set middle [track_within M5 x $top $low $high]
+    }
+    if {$middle ne ""} {
+      set bottom [track_within M3 x $middle $low $high]
+    }
+    if {$bottom eq ""} {
+      incr ends_left
+      continue
+    }
 
-    lassign [add_patch M3 $y2 $y4 17 18] low high
-    odb::dbSBox_create $swire [$tech findLayer M3] [expr {$x3 - 9}] $low [expr {$x3 + 9}] $high STRIPE
-    lassign [add_patch M4 $x3 $x5 23 24] low high
-    odb::dbSBox_create $swire [$tech findLayer M4] $low [expr {$y4 - 12}] $high [expr {$y4 + 12}] STRIPE
-    lassign [add_patch M5 $y4 $y6 27 24] low high
-    odb::dbSBox_create $swire [$tech findLayer M5] [expr {$x5 - 12}] $low [expr {$x5 + 12}] $high STRIPE
-    lassign [add_patch M6 $x5 $x7 27 32] low high
-    odb::dbSBox_create $swire [$tech findLayer M6] $low [expr {$y6 - 16}] $high [expr {$y6 + 16}] STRIPE
-    lassign [add_patch M7 $y6 $y8 27 32] low high
-    odb::dbSBox_create $swire [$tech findLayer M7] [expr {$x7 - 16}] $low [expr {$x7 + 16}] $high STRIPE
-    lassign [add_patch M8 $x7 $x7 27 40] low high
-    odb::dbSBox_create $swire [$tech findLayer M8] $low [expr {$y8 - 20}] $high [expr {$y8 + 20}] STRIPE
-    incr stacks
+    # An M5 strap of the other net under the M6 step carries SRAM stacks at mesh rows that are
+    # drawn later, so such an end is left out.
+    set step_x0 [expr {min($middle, $top) - 27}]
+    set step_x1 [expr {max($middle, $top) + 27}]
+    set clear 1
+    foreach sram $sram_straps {
+      lassign $sram sram_net sx0 sy0 sx1 sy1
+      if {$sram_net eq $net_name || $y2 < $sy0 || $y2 > $sy1} continue
+      if {$step_x1 + $sram_clear > $sx0 && $step_x0 - $sram_clear < $sx1} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && [add_stack $swire $net_name $bottom $middle $top $y2 $strap_y0 $strap_y1 $m8_shapes]} {
+      incr end_stacks
+    } else {
+      incr ends_left
+    }
   }
 }
 utl::report "Rail stacks: $stacks single-cut stacks from M2 to M9, $skipped crossings left without one"
+utl::report "Rail stacks: $end_stacks more at rail ends beside a strap, $ends_left rail ends left without one"

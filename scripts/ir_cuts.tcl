@@ -54,28 +54,44 @@ set scene [sta::cmd_scene]
 set cells {}
 set sta_mw 0.0
 set macros_mw 0.0
+set clock_mw 0.0
+set clock_count 0
+# A cell that drives a clock net switches every cycle whatever the workload, so it keeps OpenSTA's
+# figure and only the other cells are scaled. Scaled with the rest, the clock leaves beside the
+# SRAMs showed little of the drop that sign-off found there. SCALE_CLOCK=1 scales them too.
+set scale_clock [expr {[info exists ::env(SCALE_CLOCK)] && $::env(SCALE_CLOCK)}]
 foreach inst [get_cells *] {
   set power [lindex [sta::instance_power $inst $scene] 3]
   set master [get_property $inst ref_name]
+  set db_inst [sta::sta_to_db_inst $inst]
+  set clock_cell 0
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
   if {[dict exists $macro_mw $master]} {
-    psm::set_inst_power [sta::sta_to_db_inst $inst] $scene \
-      [expr {[dict get $macro_mw $master] * 1e-3 - $power}]
+    psm::set_inst_power $db_inst $scene [expr {[dict get $macro_mw $master] * 1e-3 - $power}]
     set macros_mw [expr {$macros_mw + [dict get $macro_mw $master]}]
+  } elseif {$clock_cell && !$scale_clock} {
+    set clock_mw [expr {$clock_mw + $power * 1e3}]
+    incr clock_count
   } else {
-    lappend cells [sta::sta_to_db_inst $inst] $power
+    lappend cells $db_inst $power
     set sta_mw [expr {$sta_mw + $power * 1e3}]
   }
 }
+utl::report [format "Clock cells kept at OpenSTA's power: %d, %.2f mW" $clock_count $clock_mw]
 
 # Static drop is linear in the currents, so the cells are scaled to the workload. The analysis
 # adds a power given by hand to the cell's own, so each cell gets the difference. Its report's
 # total power then counts only the differences and the macro top-ups, and is not the load.
-set scale [expr {($workload_mw - $macros_mw) / $sta_mw}]
+set scale [expr {($workload_mw - $macros_mw - $clock_mw) / $sta_mw}]
 foreach {inst power} $cells {
   psm::set_inst_power $inst $scene [expr {($scale - 1.0) * $power}]
 }
-utl::report [format "Load: cells %.2f mW from OpenSTA, scaled by %.4f to %.2f mW, macros %.2f mW, %.2f mW in all" \
-  $sta_mw $scale [expr {$sta_mw * $scale}] $macros_mw [expr {$sta_mw * $scale + $macros_mw}]]
+utl::report [format "Load: cells %.2f mW from OpenSTA, scaled by %.4f to %.2f mW, clock cells %.2f mW, macros %.2f mW, %.2f mW in all" \
+  $sta_mw $scale [expr {$sta_mw * $scale}] $clock_mw $macros_mw [expr {$sta_mw * $scale + $clock_mw + $macros_mw}]]
 
 # Bump sites
 # Each site of the sign-off configuration is a square as wide as the M9 strap it sits on.
