@@ -305,12 +305,18 @@ utl::report "Port registers of clk: [dict size $seen] in [dict size $groups] gro
 # A group is mended when its earliest register is over 30 ps ahead, 20 ps inside the bound, because
 # extraction moved the gated input registers about 11 ps further ahead than this estimate in route-g.
 set mean [mean_of [dict values $arrivals]]
-set early {}
-dict for {root members} $groups {
-  if {[tcl::mathfunc::min {*}[lmap name $members {dict get $arrivals $name}]] - $mean < -30} {
-    lappend early $root
+# Groups are chosen again in every round, since a delayed group moves the block mean.
+proc early_groups {groups early} {
+  set arrivals [slow_arrivals]
+  set mean [mean_of [dict values $arrivals]]
+  dict for {root members} $groups {
+    if {$root ni $early && [tcl::mathfunc::min {*}[lmap name $members {dict get $arrivals $name}]] - $mean < -30} {
+      lappend early $root
+    }
   }
+  return $early
 }
+set early {}
 global port_chain
 set port_chain 0
 set offsets [group_offsets $groups]
@@ -318,6 +324,7 @@ set counts [dict create]
 set steps [dict create]
 for {set round 0} {$round < 8} {incr round} {
   set added [dict create]
+  set early [early_groups $groups $early]
   foreach root $early {
     set offset [dict get $offsets $root]
     if {$offset > -10} continue
@@ -344,8 +351,14 @@ set arrivals [slow_arrivals]
 set mean [mean_of [dict values $arrivals]]
 set worst 0.0
 dict for {root members} $groups {
-  foreach name $members {
-    set offset [expr {[dict get $arrivals $name] - $mean}]
+  set register_offsets [lmap name $members {expr {[dict get $arrivals $name] - $mean}}]
+  set earliest [tcl::mathfunc::min {*}$register_offsets]
+  set latest [tcl::mathfunc::max {*}$register_offsets]
+  if {$earliest < -30 || $latest > 30} {
+    utl::report [format "Port registers on %s: %d, %+.1f to %+.1f ps from the mean at the slow corner" \
+      $root [llength $members] $earliest $latest]
+  }
+  foreach name $members offset $register_offsets {
     if {abs($offset) >= abs($worst)} {
       set worst $offset
       set worst_name $name

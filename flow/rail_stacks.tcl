@@ -221,14 +221,15 @@ foreach strap $straps {
       continue
     }
 
-    # An M5 strap of the other net under the M6 step carries SRAM stacks at mesh rows that are
-    # drawn later, so such an end is left out.
+    # An SRAM M5 strap under the M6 step carries stacks at mesh rows that are drawn later, and
+    # their M6 landings can come within M6 spacing of the step, on either net, so such an end is
+    # left out.
     set step_x0 [expr {min($middle, $top) - 27}]
     set step_x1 [expr {max($middle, $top) + 27}]
     set clear 1
     foreach sram $sram_straps {
       lassign $sram sram_net sx0 sy0 sx1 sy1
-      if {$sram_net eq $net_name || $y2 < $sy0 || $y2 > $sy1} continue
+      if {$y2 < $sy0 || $y2 > $sy1} continue
       if {$step_x1 + $sram_clear > $sx0 && $step_x0 - $sram_clear < $sx1} {
         set clear 0
         break
