@@ -8,6 +8,7 @@ Findings R4 came from a second reading of the plan.
 Findings R5 came from a reading of the closure changes to the floorplan, power grid and clocking, checked where possible on the database of run route-d, and their fixes are not made yet.
 Findings R5.8 onwards came from a reading of the later change that moved the ECO into the route stage's session, cut the SRAM grid's stacks to one cut a layer and took the thread count out of the stage stamps.
 They were checked where possible on a scratch floorplan database built with that change.
+Findings R5.18 onwards came from a reading of the port register step after the tree, the stacks at the rail ends and the IR script's treatment of clock cells, checked on the supply shapes of the floorplan and on the tree-stage databases of records cts-skew and ir-stacks.
 On it no two V5 to V8 cuts of either net are closer than 45 nm, no copied mesh stack lands on one of pdngen's, every V8 cut lies at least 25 nm inside an M9 strap of its net, and every rail crossing has its stack.
 By reading, the ECO's early return when it changed nothing ends only its own script, and a step that fails stops the route stage before ``5_2_route.odb`` is written.
 
@@ -346,3 +347,45 @@ The state column says what the covering run showed on the current RTL, or that i
        The SPEF so made from route-f's router database equals the one that route-f's session wrote, line for line after the header, so the ECO's timing is unchanged.
      - sign-off routing, drc and lvs on the next route run
      - fixed in ``flow/eco.tcl`` and ``flow/extract.tcl``: in run route-g both extractions ran in sessions of their own; the ECO's routed result of that run was lost to another fault (a name clash in the new port slew step, fixed in commit 27d554f), so sign-off's routing, DRC and LVS have passed only on the router's own database (route-g), and not yet on a database after the ECO's router
+   * - R5.18
+     - medium
+     - A rail end stack breaks the kit's M6.S.1 (32 nm between M6 edges, judged by sign-off) beside an SRAM stack that the mesh copies later.
+       The end check keeps the M6 step 0.15 um from SRAM M5 straps of the other net only, but the mesh copies a stack onto the M5 straps of both nets at every mesh row.
+       On the floorplan of record ir-stacks, the VDD rail at y = 52.65 um in the channel from 216.27 to 230.26 um gets its west end stack with the M6 step at y = 52.672 to 52.704 um from x = 215.221 to 216.423 um.
+       The step passes under the VDD M5 strap at x = 215.50 to 215.62 um, where the copied stack's M6 landing spans y = 52.728 to 52.782 um (x = 215.533 to 215.587 um).
+       The two M6 shapes face each other over 54 nm at 24 nm.
+       No other new shape of the 1,190 stacks comes closer than its layer's spacing to any supply shape, macro pin or obstruction, so this is the one place, but it is fixed by the floorplan and reaches every GDS.
+       The DRC record of the change saw no judged marker because the deck ran on 126 of the 630 windows.
+     - The end check also keeps the M6 step and the M7 patch at least 32 nm (M6) and 40 nm (M7, along the strap) from the M6 and M7 landings that the mesh will copy onto same-net M5 straps, or it moves the step to the next M6 track clear of them.
+       The floorplan step then reports the closest approach between an end stack and any copied SRAM stack.
+     - floorplan step report, the kit deck's M6 and M7 rules over the whole die on the floorplan's grid, sign-off drc on the routed block
+     - open
+   * - R5.19
+     - low
+     - The plan's power-grid section says that an end is left without a stack where the M6 step would pass within 0.15 um of the other net's SRAM M5 strap, and that this leaves the VDD rails of the east-most header channel with one stack.
+       In the floorplan the clearance rule left no end out (``0 rail ends left without one``).
+       Those 156 rails start at x = 264.71 um and the nearest VDD M9 strap ends at 263.36 um, 1.35 um away, so the 1 um reach excludes them before the clearance is tested.
+       The clearance rule has therefore never acted on this floorplan, and the plan gives a reader the wrong cause for ``sram_clock_leaf_3`` keeping 11.6 mV.
+     - The plan states the 1 um reach as the reason for the east-most channel and says that the SRAM clearance has not removed any end on the present floorplan.
+     - reading ``doc/plan.rst`` against the floorplan step's report
+     - open
+   * - R5.20
+     - low
+     - The port register step chooses its early groups once, before it adds any buffer, and judges the block afterwards only by its single worst register.
+       In the tree stage of record cts-skew the CSR copy head ``u_control/u_csr/hc_acc_wdata[5]`` went from 29.0 to 30.1 ps ahead of the mean, because the delayed input group moved the mean by 1.1 ps.
+       The step had already closed its list, so it left a register past its own 30 ps line and raised only warning FLW 974.
+       The same step put the input group's latest register at +30.0 ps at SS and +29.1 ps at FF, and a group that is late is not reported at all, although the comment above the step says it is.
+       The 30 ps line is what leaves room for the 11 ps that extraction added in route-g, and the record puts these registers at about 40 ps on extracted wires.
+     - Each round chooses the early groups again against the new mean.
+       The step reports every group whose earliest or latest register is more than 30 ps from the mean, at both corners, and stops the tree stage with an error when one is left after the last round.
+     - tree stage report, sign-off clocks (port skew at SS and FF) on the next routed run
+     - open
+   * - R5.21
+     - low
+     - ``scripts/ir_cuts.tcl`` counts every V5, V6 or V7 cut inside a macro outline as an SRAM cut.
+       The rail end stacks step to an M9 strap that lies over the macro in the header channels, and 437 of their V6 cuts and 437 of their V7 cuts (312 and 125 of each on VDD and VSS) lie inside a macro outline.
+       Their rail current now enters the SRAM group, which gives the largest current in one SRAM cut that R5.9 is judged by.
+     - A cut counts as an SRAM cut only when its stack stands on an SRAM M5 strap, for example when the V5 cut below it lies on a 0.12 um M5 strap.
+       The end stacks get a group of their own in the report.
+     - own IR analysis on the floorplan with the end stacks (``ir_cuts.rpt``)
+     - open
