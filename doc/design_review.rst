@@ -359,7 +359,7 @@ The state column says what the covering run showed on the current RTL, or that i
      - The end check also keeps the M6 step and the M7 patch at least 32 nm (M6) and 40 nm (M7, along the strap) from the M6 and M7 landings that the mesh will copy onto same-net M5 straps, or it moves the step to the next M6 track clear of them.
        The floorplan step then reports the closest approach between an end stack and any copied SRAM stack.
      - floorplan step report, the kit deck's M6 and M7 rules over the whole die on the floorplan's grid, sign-off drc on the routed block
-     - open
+     - fixed in ``flow/rail_stacks.tcl`` (commit 87bd79b): the step keeps clear of SRAM M5 straps of both nets. The floorplan of record cts-next builds 884 end stacks and leaves 306 ends out, and a KLayout spacing check of the supply shapes on M3 to M7 finds the one M6 pair on the earlier floorplan and none on the new one. The kit's deck and sign-off drc have not run on it
    * - R5.19
      - low
      - The plan's power-grid section says that an end is left without a stack where the M6 step would pass within 0.15 um of the other net's SRAM M5 strap, and that this leaves the VDD rails of the east-most header channel with one stack.
@@ -368,7 +368,7 @@ The state column says what the covering run showed on the current RTL, or that i
        The clearance rule has therefore never acted on this floorplan, and the plan gives a reader the wrong cause for ``sram_clock_leaf_3`` keeping 11.6 mV.
      - The plan states the 1 um reach as the reason for the east-most channel and says that the SRAM clearance has not removed any end on the present floorplan.
      - reading ``doc/plan.rst`` against the floorplan step's report
-     - open
+     - fixed in ``doc/plan.rst`` (Power grid and IR drop): the 1 um reach is given as the reason for the east-most header channel, with the clearance rule and its count
    * - R5.20
      - low
      - The port register step chooses its early groups once, before it adds any buffer, and judges the block afterwards only by its single worst register.
@@ -379,7 +379,7 @@ The state column says what the covering run showed on the current RTL, or that i
      - Each round chooses the early groups again against the new mean.
        The step reports every group whose earliest or latest register is more than 30 ps from the mean, at both corners, and stops the tree stage with an error when one is left after the last round.
      - tree stage report, sign-off clocks (port skew at SS and FF) on the next routed run
-     - open
+     - fixed in ``flow/post_cts.tcl`` (commit 87bd79b): groups are chosen again in every round, and every group outside 30 ps either way is reported. In record cts-next two groups were chosen and none was left outside 30 ps. The step warns but does not stop the stage, and reports at the slow corner only
    * - R5.21
      - low
      - ``scripts/ir_cuts.tcl`` counts every V5, V6 or V7 cut inside a macro outline as an SRAM cut.
@@ -388,4 +388,4 @@ The state column says what the covering run showed on the current RTL, or that i
      - A cut counts as an SRAM cut only when its stack stands on an SRAM M5 strap, for example when the V5 cut below it lies on a 0.12 um M5 strap.
        The end stacks get a group of their own in the report.
      - own IR analysis on the floorplan with the end stacks (``ir_cuts.rpt``)
-     - open
+     - fixed in ``scripts/ir_cuts.tcl``: a V5, V6 or V7 cut inside a macro counts as an SRAM cut only on an SRAM M5 strap, and otherwise as a rail cut. In record cts-next the SRAM groups count 424 VDD and 408 VSS cuts on each of V5, V6 and V7

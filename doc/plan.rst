@@ -771,8 +771,9 @@ The grid step builds 13,598 stacks and leaves no crossing without one.
 The rails in the SRAM channels are only about 14 um long and cross one M9 strap of each net, so a crossing stack alone feeds them from one end.
 A channel rail also carries the SRAM clock leaf buffers, which switch every cycle and sit at the rail's far end beside the macro clock pins.
 Every rail end therefore gets a stack of its own where a same-net M9 strap lies over it or at most 1 um past it, of the same single-cut form, with V2 to V5 0.1 um inside the end and the M6 patch stepping to an M7 track under the strap.
-An end is left without one where that step would pass within 0.15 um of the other net's SRAM M5 strap, which leaves the VDD rails of the east-most header channel with one stack.
-The grid step builds 1,190 such stacks.
+An end is left without one where no strap of its net lies within 1 um of it, as for the VDD rails of the east-most header channel, whose strap ends 1.35 um short.
+It is also left out where the step would pass within 0.15 um of an SRAM M5 strap of either net, because the mesh later copies a stack onto that strap, and a copied M6 landing once stood 24 nm from a step (kit rule M6.S.1 asks 32 nm).
+The grid step builds 884 end stacks and leaves 306 ends out.
 
 We build the stacks this way because pdngen's own stack is as wide as the strap on every layer.
 With a 1.6 um stack at every same-net crossing and a strap of one net or the other every 6 um on average, the stacks blocked 1.6 / 6, about a quarter, of the vertical tracks on M3, M5 and M7 (about 44 M3 tracks under each strap).
@@ -852,7 +853,7 @@ With the 0.06 um M8 straps alone, sign-off's IR check on run route-b read 9.66% 
 The mesh brought OpenROAD's own analysis after the tree, with the bump sites as sources and the bench's 50.3 mW, from 10.5% to 2.3% on VDD and from 10.9% to 1.7% on VSS (record ir-grid).
 Sign-off's IR check on run route-g, with the mesh and the bench's 49.6 mW, read 3.94% on VDD and 3.18% on VSS, both at SRAM clock leaf buffers in the tunnel-table channels.
 The budget above had assumed 10 uA a stack and a rail fed from both ends, but there four BUFx4 leaves on one channel rail drew about 82 uA through a single stack 10 um away, and rail and stack took 19 mV of the 26 mV at the worst pin (record ir-stacks).
-With the rail end stacks, OpenROAD's analysis after the tree reads 2.36% on VDD and 2.18% on VSS, with the clock cells at their own power, and sign-off's IR check has not yet run on that grid.
+With the rail end stacks, OpenROAD's analysis after the tree reads 2.25% on VDD and 2.15% on VSS, with the clock cells at their own power (record cts-next), and sign-off's IR check has not yet run on that grid.
 
 Scan
 ----

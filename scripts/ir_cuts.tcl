@@ -160,6 +160,30 @@ foreach net {VDD VSS} {
   dict set mesh_rows $net [lsort -unique $rows]
 }
 
+# SRAM M5 straps, 0.12 um wide. The rail end stacks also step to M9 straps over the macros, so a
+# cut inside a macro is an SRAM cut only where it stands on one of these.
+foreach net {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDX] == round(0.12 * $dbu)} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  dict set sram_straps $net $straps
+}
+
+proc on_sram_strap {net x y} {
+  foreach box [dict get $::sram_straps $net] {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc inside_macro {x y} {
   foreach box $::macros {
     lassign $box x0 y0 x1 y1
@@ -220,8 +244,10 @@ foreach net {VDD VSS} {
     set cuts [expr {round([dict get $cut_ohm $cut] / [dict get $resistors $key])}]
     if {$cut eq "V8"} {
       set group [expr {[on_mesh $net $y0] ? "mesh" : "rail"}]
+    } elseif {$cut in {V5 V6 V7} && [inside_macro $x0 $y0]} {
+      set group [expr {[on_sram_strap $net $x0 $y0] ? "sram" : "rail"}]
     } elseif {[inside_macro $x0 $y0]} {
-      set group [expr {$cut in {V5 V6 V7} ? "sram" : "other"}]
+      set group other
     } else {
       set group [expr {$cut eq "V1" ? "other" : "rail"}]
     }

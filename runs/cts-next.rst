@@ -1,0 +1,80 @@
+cts-next: tree stage with the port register step, the rail end stacks and the review fixes
+==========================================================================================
+
+Records cts-skew and ir-stacks judged their changes each on a database without the other, and the review that followed (design review R5.18 to R5.21) changed both.
+This run builds floorplan, placement and the tree stage with all of it, at commit 87bd79b, on 6 threads, from the synthesis of a full run at commit 7c4ff6b (same RTL and synthesis inputs).
+It stops after ``make equiv-cts``; nothing was routed.
+
+Floorplan
+---------
+
+With the M6 step of an end stack kept 0.15 um clear of SRAM M5 straps of both nets (R5.18), fewer ends get a stack::
+
+    Rail stacks: 13598 single-cut stacks from M2 to M9, 0 crossings left without one
+    Rail stacks: 884 more at rail ends beside a strap, 306 rail ends left without one
+    M8 mesh: 5091 strap pieces, 69657 V8 cuts
+    M8 mesh: 576 stacks from the SRAM M5 straps
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+
+Record ir-stacks had 1,190 end stacks and no end left out.
+We wrote every supply shape of M3 to M7 out of the floorplan databases and ran KLayout's spacing check on each layer (18, 24, 24, 32 and 30 nm) with a scratch script that is not kept.
+It finds the one M6 pair of R5.18 on the floorplan of record ir-stacks, at (215.512, 52.704) to (215.608, 52.728) um, and nothing on any of these layers on this floorplan or on that of the run at 7c4ff6b.
+The kit's deck was not run on this floorplan.
+
+Tree stage
+----------
+
+The port register step now chooses its groups in every round (R5.20).
+On this placement the input register group was not early enough to be chosen, and two others were::
+
+    Port registers of clk: 1132 in 37 groups
+    Port registers on u_merge/g_residue\[0\].gclk: 2, mean -9.2 ps from the block's at the slow corner, 2 buffers at the root
+    Port registers on u_output/gclk: 512, mean +4.2 ps from the block's at the slow corner, 2 buffers at the root
+    Port registers of clk at the slow corner: worst +26.5 ps from the mean (g_queue[0].u_skid_queue/g_entry[4].beat[0]$_DFF_P_)
+    Clock arrival at the slow corner: clk_axi 3.6 ps after clk, 19 buffers at its root
+
+No group was left outside 30 ps, so no group line or warning FLW 974 followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run at 7c4ff6b (8 threads)
+     - this run (6 threads)
+   * - worst port register of clk at SS, estimated wires
+     - -48.9 ps (``u_input_reg/in_data[235]``, record cts-skew)
+     - +26.5 ps
+   * - setup after repair, flow log
+     - +20.0 ps
+     - +19.9 ps (1 endpoint under the 20 ps margin)
+   * - hold after repair, flow log
+     - +5.0 ps, 2,731 hold buffers
+     - +5.0 ps, 3,071 hold buffers
+   * - sign-off equivalence on the tree stage
+     - 6 of 6
+     - 6 of 6
+   * - tree stage time and peak
+     - not read
+     - 35 min 33 s, 3.0 GB
+
+Static drop
+-----------
+
+``scripts/ir_cuts.tcl`` (clock cells at OpenSTA's power, the rest scaled to the 49.6 mW workload; SRAM cuts now only those on an SRAM M5 strap, R5.21) on this tree stage::
+
+    Load: cells 110.26 mW from OpenSTA, scaled by 0.0498 to 5.49 mW, clock cells 24.91 mW, macros 19.20 mW, 49.60 mW in all
+    VDD worst cell pin drop 15.78 mV (2.25% of 0.70 V, limit 3%) at clkbuf_3_0_0_g_queue\[1\].u_skid_queue\/g_entry\[4\].data_clk (28.4580, 115.8300)
+    VDD worst macro pin drop 11.06 mV (1.58% of 0.70 V, limit 3%) at u_tunnel_table/g_macro\[0\].u_regfile/u_macro (6.3400, 19.1040)
+    VSS worst cell pin drop 15.06 mV (2.15% of 0.70 V, limit 3%) at clkbuf_leaf_21_u_input_reg\/gclk (3.3480, 155.5200)
+    VSS worst macro pin drop 5.94 mV (0.85% of 0.70 V, limit 3%) at u_tunnel_table/g_macro\[0\].u_regfile/u_macro (6.3400, 18.7200)
+
+The worst points are the same kind as in record ir-stacks (skid queue clock buffers on VDD, west-edge input register leaves on VSS), and the 306 ends left without a stack did not bring the SRAM leaves back to the top.
+The SRAM cut groups now count 424 VDD and 408 VSS cuts on each of V5, V6 and V7 (the end stacks' cuts over the macros had raised V6 and V7 to 533 before), and the largest SRAM cut current is 146.8 uA.
+
+Not checked
+-----------
+
+- No global or detailed routing. The placement and tree stage ran on 6 threads, and the full flow runs on 8, so this placement will not repeat exactly in a full run; the port register step chose different groups here than in record cts-skew.
+- No sign-off check but equiv. The clocks item on extracted wires, IR with the bench's own power per cell, DRC and the router's pin access at the 223 or more end stacks beside macro pins are still to be seen.
+- Which of the 306 ends left out matter was not studied beyond the worst-drop figures above.
