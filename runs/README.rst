@@ -165,6 +165,17 @@ Cells are placed standard cells without taps, and the SLVT share is counted the 
      - 293.8 x 196.0
      - 115,136
      - 1.6%
+   * - `route-h <route-h.rst>`_
+     - 0760e8e
+     - global routing as in route-g; stopped by hand in the router's second pass, which ran at about half route-g's speed on this machine
+     - +20.0 (global routing, estimated)
+     - not read
+     - +5.0 (global routing, estimated)
+     - 0 (global routing)
+     - not routed to the end
+     - 293.8 x 196.0
+     - not counted
+     - not counted
 
 In place-3 the setup figures are those of the scan enable, which the flow SDC then timed at the functional period.
 Timed again with the corrected SDC, the same database gives -111.0 ps and -2.6 ns (see its record).

@@ -17,9 +17,16 @@ The last run, route-g (clean clone, every stage with the inputs of commit e09717
 
 Route-g's router reached 0 violations (1 h 55 min, peak 33.1 GB), and the ECO in the route session repaired setup to +15.2 ps and hold to +5.1 ps on its estimates and routed clean, but the stage then stopped on a Tcl name clash in the ECO's new port slew step, and the ECO's routed result was lost (fixed in commit 27d554f, not rerun).
 The router's own database was therefore filled, streamed and judged by the whole sign-off in a scratch folder: routing, DRC (126 windows), LVS, equiv, rtl, gatesim and power (49.6 mW at the workload) pass there; slack, electrical and clocks fail because that database has no ECO, and static IR at the workload reads 3.94% on VDD and 3.18% on VSS against 3%.
-Every open item is a row in `signoff/pending` with its figure and cause; the next step is one more `make signoff`, whose ECO result has not been seen on a database that sign-off's routing and DRC checks judge.
+Every open item is a row in `signoff/pending` with its figure and cause.
 
-Figures name their run: route-b (RTL freeze commit 0760e8e, flow of commit 919fef8), route-e (commit 146a3ef through routing, no ECO), route-f (clean clone, inputs of commit 452c37e, whole `make signoff`), route-g (clean clone, inputs of commit e097170; route stage stopped after the ECO's router, sign-off on the router's own database), ir-grid (commit 393c9f2) and grid-drc (commit 3d570ff). Records are in `runs/`.
+Since route-g, the two open layout faults that the ECO cannot reach have changes at their cause, judged so far only up to the tree stage (records `cts-skew`, `ir-stacks` and `cts-next`, the last with both changes and the fixes of design review R5.18 to R5.21 at commit 87bd79b):
+
+- Port skew: after the tree, the port registers of clk are grouped below their clock gate, and an early group gets a chain of buffers below the gate. The worst port register on estimated wires went from 48.9 ps ahead of the mean to within 26.5 to 30.1 ps of it, against the 50 ps bound that sign-off applies on extracted wires.
+- Static IR: the rails in the SRAM channels had one stack each, 10 um from the clock leaf buffers at their far end. A stack at each rail end beside a strap brings OpenROAD's own analysis after the tree from 3.73% (VDD) and 2.97% (VSS) to 2.25% and 2.15%, with the clock cells at their own power (that analysis read 3.73% where sign-off read 3.94% on route-g).
+
+Run route-h (clean clone of commit 7c4ff6b, for the ECO after its fixes) was stopped in the router's second pass: this machine runs the router at about half route-g's speed, and a whole `make signoff` would take 9 to 10 h. No routed database therefore has the ECO's fixes, the port register step or the end stacks, and none of them has been judged by sign-off.
+
+Figures name their run: route-b (RTL freeze commit 0760e8e, flow of commit 919fef8), route-e (commit 146a3ef through routing, no ECO), route-f (clean clone, inputs of commit 452c37e, whole `make signoff`), route-g (clean clone, inputs of commit e097170; route stage stopped after the ECO's router, sign-off on the router's own database), route-h (clean clone of commit 7c4ff6b, stopped in the router), ir-grid (commit 393c9f2), grid-drc (commit 3d570ff), cts-skew and ir-stacks (the tree stage of route-h with each change, commit b93999e) and cts-next (commit 87bd79b, through the tree stage). Records are in `runs/`.
 
 ## RTL freeze
 
@@ -46,9 +53,9 @@ The locked size setting `cells = 98000`, twice the estimate, is met with the che
 | routing | clean | router 0 violations after 6 passes (1 h 55 min, peak 33.1 GB); sign-off routing passes on the router's own database | route-g |
 | DRC | clean | passes on the router's own database (126 of 630 windows); the grid passes (grid-drc) | route-g, grid-drc |
 | LVS | clean | passes on the router's own database | route-g |
-| static IR drop | at most 3% per rail | VDD 3.94%, VSS 3.18% at the bench's workload, worst beside the tunnel-table macros | route-g, sign-off ir |
+| static IR drop | at most 3% per rail | sign-off: VDD 3.94%, VSS 3.18% at the bench's workload, worst at SRAM clock leaf buffers beside the tunnel-table macros; with the rail end stacks, OpenROAD's analysis after the tree reads 2.25% and 2.15% (not yet sign-off's figure) | route-g, sign-off ir; cts-next |
 | slew | 320 ps | route-f after its ECO: 1 pin (`mac_data[511]`, 334.4 ps; the ECO now sizes its buffer, 273.4 ps in route-g's ECO before its router); route-g without the ECO: 106 pins at SS | route-f, route-g |
-| clk port skew | at most 50 ps | 59.6 ps at SS in route-g (253 of 1,132 port registers; in route-f 343 of 353 over were the tm_data input registers on a gated clock that arrives early) | route-g, route-f, sign-off clocks |
+| clk port skew | at most 50 ps | sign-off: 59.6 ps at SS in route-g (253 of 1,132 port registers, most of them the tm_data input registers on a gated clock that arrives early); with the port register step, 26.5 ps on estimated wires after the tree (extraction added about 11 ps in route-g) | route-g, sign-off clocks; cts-next |
 | clk_axi against clk | within 20 ps | route-f after its ECO: +1.7 ps; route-g without the ECO: +33.8 ps | route-f, route-g, own clock check |
 | hold buffers on scan links | | 2,731 after the tree (17,915 in route-b) | route-f |
 | outline | die at most 59,720 um2 | 298.08 x 200.34 um, 59,717 um2 | route-f |
@@ -61,8 +68,9 @@ The locked size setting `cells = 98000`, twice the estimate, is met with the che
 - No routed database has both the ECO and a sign-off that judges its routing: route-f's ECO result broke routing, DRC and LVS (cause fixed, R5.17), and route-g's was lost to the name clash (fixed in commit 27d554f). The ECO's router call after the fix has not been judged by sign-off's routing and DRC checks yet.
 - The ECO's second router call still visits the whole die in its first pass (12,841 violations, 28 min in route-g) and takes the session to 39.4 GB, 8 GB under the machine's 48 GB (R5.10). The extraction fix did not shorten it.
 - If the route stage fails after the router, its two hours are lost except `5_2_route_router.odb`, and the ECO's routed database is not kept; route-g lost 1 h 7 min of ECO routing that way.
-- Static IR at the workload is over the 3% bound on both rails in route-g (VDD 3.94%, VSS 3.18%) at the tunnel-table macros on the west edge; the cause is not analysed, and the one-cut SRAM stacks (R5.9) are a candidate.
-- The tm_data input registers sit on a gated clock that arrives about 51 ps ahead of the block's mean, so clk port skew at SS is over its bound (59.6 ps in route-g, 61.6 ps in route-f); no CTS or ECO change for it has been tried.
+- Static IR at the workload is over the 3% bound on both rails in route-g (VDD 3.94%, VSS 3.18%). The cause (one stack on each SRAM channel rail, far from the clock leaf buffers) is fixed by the rail end stacks, judged only by OpenROAD's analysis after the tree (2.25%, 2.15%); 306 channel rail ends stay without a stack of their own, and the kit's deck and the router have not seen the new stacks (223 or more stand within 1 um of a macro pin on its M4 track).
+- clk port skew at SS is over its bound in route-g (59.6 ps). The port register step after the tree brings every port register within 30 ps on estimated wires, but extraction moved the gated input registers about 11 ps further in route-g, the ECO does not rebalance them on extracted wires, and the step warns rather than stops when a group stays outside 30 ps (R5.20). It reads each register's arrival through procedures of sign-off's SDC library (`/opt/signoff/sdc.tcl`) that are not its documented interface, so a new version of that library can stop the tree stage.
+- A whole `make signoff` takes 9 to 10 h on the present machine (route-h), longer than one working session, and the route stage alone about 7 h.
 - The M8 mesh keeps openings that break the kit rules M8.S.6, M8.S.8 and M8.W.2, which sign-off does not judge (R5.13), and two cases that this floorplan does not reach could draw short pieces (R5.14, R5.15).
 - The header-cache SRAMs are clocked 96 to 108 ps ahead of their earliest read register, within the clock check's 150 ps; the address path's share of that lead is not yet judged (R5.2).
 - Hand-off views were last built and read back on route-f (`runs/views-route-f.rst`), a database that is not a hand-off; none were built from route-g.
@@ -77,7 +85,7 @@ It also uses Yosys (with `read_slang`), OpenROAD-flow-scripts in `$FLOW_HOME`, V
 
 - Tests (what CI runs): `bash .ci/run`
 - Front-end sign-off: `signoff run signoff/sundew_enc.toml --only lock,design,bench`
-- Flow: `make NUM_CORES=8` (synthesis to GDS, about 4 h on 8 threads and up to 40 GB); `make place` and the other stage targets stop earlier; `build/` should be a link to a cache folder
+- Flow: `make NUM_CORES=8` (synthesis to GDS, about 4 h on 8 threads in route-g and 9 to 10 h estimated on the present machine, up to 40 GB); `make place` and the other stage targets stop earlier; `build/` should be a link to a cache folder
 - Whole sign-off and the own checks: `make NUM_CORES=8 signoff` (views, `signoff run signoff/sundew_enc.toml`, then `make own-checks`); hand-off views alone: `make views`, read back by `make check-views`
 - Own checks: `make fourstate`, `make scan-shift`, `make check-clocks`, `make check-m7`, `make check-utilisation`, `make check-fail-once`
 
