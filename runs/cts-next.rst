@@ -1,9 +1,9 @@
-cts-next: tree stage with the port register step, the rail end stacks and the review fixes
-==========================================================================================
+cts-next: the port register step, the rail end stacks and the review fixes through global routing
+==================================================================================================
 
 Records cts-skew and ir-stacks judged their changes each on a database without the other, and the review that followed (design review R5.18 to R5.21) changed both.
 This run builds floorplan, placement and the tree stage with all of it, at commit 87bd79b, on 6 threads, from the synthesis of a full run at commit 7c4ff6b (same RTL and synthesis inputs).
-It stops after ``make equiv-cts``; nothing was routed.
+It ran to ``make equiv-cts``, and then the flow's global routing step alone (``do-5_1_grt`` with the route stage's settings, 8 threads).
 
 Floorplan
 ---------
@@ -72,9 +72,53 @@ Static drop
 The worst points are the same kind as in record ir-stacks (skid queue clock buffers on VDD, west-edge input register leaves on VSS), and the 306 ends left without a stack did not bring the SRAM leaves back to the top.
 The SRAM cut groups now count 424 VDD and 408 VSS cuts on each of V5, V6 and V7 (the end stacks' cuts over the macros had raised V6 and V7 to 533 before), and the largest SRAM cut current is 146.8 uA.
 
+Global routing
+--------------
+
+Global routing ended with no overflow on any layer::
+
+    M3             1692651        577675           34.13%             0 /  0 /  0
+    M5             1697537        243113           14.32%             0 /  0 /  0
+    M7             1063050         23162            2.18%             0 /  0 /  0
+    Total          8306617       2039995           24.56%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1402716 um
+
+Its repair met hold but not setup::
+
+        final |       1 |     544 |       74 |      3 |    37 |    +0.0% |  -12.427 |    -6261.6 |      -23.2 |      3 | u_header_cache/g_bank\[1\].g_column\[3\].u_sram/u_macro/addr_in[7]
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 526 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after global routing and its repair
+     - route-h (commit 7c4ff6b, 8 threads)
+     - this run
+   * - overflow
+     - 0
+     - 0
+   * - wire length
+     - 1,386,210 um
+     - 1,402,716 um
+   * - setup, flow's estimate
+     - +20.0 ps
+     - -12.4 ps on 3 endpoints
+   * - hold, flow's estimate
+     - +5.0 ps, 100 hold buffers
+     - +5.0 ps, 526 hold buffers
+   * - time and peak
+     - 24 min 11 s
+     - 39 min 44 s, 4.2 GB
+
+The three setup misses are address pins of one header-cache macro (``g_bank[1].g_column[3]``).
+Timed in a session of our own on global-route parasitics (SS, 14.9 ps short), the path runs from ``u_header_cache/rd_block[1]`` through the scheduler's bank select to the macro's address, and its last stage is a BUFx12f that drives 35 fF over a wire of 87 ps to ``addr_in[7]`` (196 ps of slew at the pin).
+The macro's clock comes from ``sram_clock_leaf_7`` on a leaf of the main tree at 319.7 ps, while the launch register sits behind the register tree's delay chain at 526.6 ps.
+No stage of this run changed that path's logic or the macro clock step, so the miss most likely follows from this run's placement on 6 threads, but that was not shown; it is the kind of miss that the route stage's ECO repairs on extracted wires.
+
 Not checked
 -----------
 
-- No global or detailed routing. The placement and tree stage ran on 6 threads, and the full flow runs on 8, so this placement will not repeat exactly in a full run; the port register step chose different groups here than in record cts-skew.
+- No detailed routing in this record. The placement and tree stage ran on 6 threads, and the full flow runs on 8, so this placement will not repeat exactly in a full run; the port register step chose different groups here than in record cts-skew.
 - No sign-off check but equiv. The clocks item on extracted wires, IR with the bench's own power per cell, DRC and the router's pin access at the 223 or more end stacks beside macro pins are still to be seen.
 - Which of the 306 ends left out matter was not studied beyond the worst-drop figures above.

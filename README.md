@@ -19,14 +19,14 @@ Route-g's router reached 0 violations (1 h 55 min, peak 33.1 GB), and the ECO in
 The router's own database was therefore filled, streamed and judged by the whole sign-off in a scratch folder: routing, DRC (126 windows), LVS, equiv, rtl, gatesim and power (49.6 mW at the workload) pass there; slack, electrical and clocks fail because that database has no ECO, and static IR at the workload reads 3.94% on VDD and 3.18% on VSS against 3%.
 Every open item is a row in `signoff/pending` with its figure and cause.
 
-Since route-g, the two open layout faults that the ECO cannot reach have changes at their cause, judged so far only up to the tree stage (records `cts-skew`, `ir-stacks` and `cts-next`, the last with both changes and the fixes of design review R5.18 to R5.21 at commit 87bd79b):
+Since route-g, the two open layout faults that the ECO cannot reach have changes at their cause, judged so far only up to global routing (records `cts-skew`, `ir-stacks` and `cts-next`, the last with both changes and the fixes of design review R5.18 to R5.21 at commit 87bd79b, through global routing with no overflow):
 
 - Port skew: after the tree, the port registers of clk are grouped below their clock gate, and an early group gets a chain of buffers below the gate. The worst port register on estimated wires went from 48.9 ps ahead of the mean to within 26.5 to 30.1 ps of it, against the 50 ps bound that sign-off applies on extracted wires.
 - Static IR: the rails in the SRAM channels had one stack each, 10 um from the clock leaf buffers at their far end. A stack at each rail end beside a strap brings OpenROAD's own analysis after the tree from 3.73% (VDD) and 2.97% (VSS) to 2.25% and 2.15%, with the clock cells at their own power (that analysis read 3.73% where sign-off read 3.94% on route-g).
 
 Run route-h (clean clone of commit 7c4ff6b, for the ECO after its fixes) was stopped in the router's second pass: this machine runs the router at about half route-g's speed, and a whole `make signoff` would take 9 to 10 h. No routed database therefore has the ECO's fixes, the port register step or the end stacks, and none of them has been judged by sign-off.
 
-Figures name their run: route-b (RTL freeze commit 0760e8e, flow of commit 919fef8), route-e (commit 146a3ef through routing, no ECO), route-f (clean clone, inputs of commit 452c37e, whole `make signoff`), route-g (clean clone, inputs of commit e097170; route stage stopped after the ECO's router, sign-off on the router's own database), route-h (clean clone of commit 7c4ff6b, stopped in the router), ir-grid (commit 393c9f2), grid-drc (commit 3d570ff), cts-skew and ir-stacks (the tree stage of route-h with each change, commit b93999e) and cts-next (commit 87bd79b, through the tree stage). Records are in `runs/`.
+Figures name their run: route-b (RTL freeze commit 0760e8e, flow of commit 919fef8), route-e (commit 146a3ef through routing, no ECO), route-f (clean clone, inputs of commit 452c37e, whole `make signoff`), route-g (clean clone, inputs of commit e097170; route stage stopped after the ECO's router, sign-off on the router's own database), route-h (clean clone of commit 7c4ff6b, stopped in the router), ir-grid (commit 393c9f2), grid-drc (commit 3d570ff), cts-skew and ir-stacks (the tree stage of route-h with each change, commit b93999e) and cts-next (commit 87bd79b, through global routing). Records are in `runs/`.
 
 ## RTL freeze
 
