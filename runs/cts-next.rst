@@ -116,9 +116,37 @@ Timed in a session of our own on global-route parasitics (SS, 14.9 ps short), th
 The macro's clock comes from ``sram_clock_leaf_7`` on a leaf of the main tree at 319.7 ps, while the launch register sits behind the register tree's delay chain at 526.6 ps.
 No stage of this run changed that path's logic or the macro clock step, so the miss most likely follows from this run's placement on 6 threads, but that was not shown; it is the kind of miss that the route stage's ECO repairs on extracted wires.
 
+First pass of the router
+------------------------
+
+The flow's detailed routing step then ran on this global route with 12 threads, to see the new stacks' effect on pin access and the first pass, and the time at a higher thread count on this machine.
+It was stopped by hand at the start of the second pass (the setting meant to stop it after one pass did not reach the router), so no violation report was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-h (8 threads, commit 7c4ff6b)
+     - this run (12 threads)
+   * - pin access
+     - 12 min 11 s
+     - 8 min 56 s, no pin without an access point
+   * - pass 0 violations
+     - 51,156
+     - 49,834
+   * - pass 0 time, CPU time
+     - 73 min 52 s, 9 h 17 min
+     - 43 min 43 s, 8 h 26 min
+   * - pass 0 memory
+     - 29.1 GB, peak 30.4 GB
+     - 29.1 GB, peak 31.6 GB
+
+The router found access to every pin beside the new end stacks, and its first pass ended with 1,322 fewer violations than route-h's.
+On 12 threads the first pass took 59% of route-h's time for 1.2 GB more peak memory, so the thread count, not memory, sets the route stage's length on this machine. Route-h's first pass had other jobs beside it for part of its time (see its record), and this one had none, so part of the gain may come from that.
+
 Not checked
 -----------
 
-- No detailed routing in this record. The placement and tree stage ran on 6 threads, and the full flow runs on 8, so this placement will not repeat exactly in a full run; the port register step chose different groups here than in record cts-skew.
+- Detailed routing only through its first pass, so neither the router's end state nor the kit's rules are known. The placement and tree stage ran on 6 threads, and the full flow runs on 8, so this placement will not repeat exactly in a full run; the port register step chose different groups here than in record cts-skew.
 - No sign-off check but equiv. The clocks item on extracted wires, IR with the bench's own power per cell, DRC and the router's pin access at the 223 or more end stacks beside macro pins are still to be seen.
 - Which of the 306 ends left out matter was not studied beyond the worst-drop figures above.
