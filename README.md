@@ -10,7 +10,7 @@ The block is one flat level, `sundew_enc`, with 12 SRAM macros (eight `fakeram_2
 
 **Not signed off.**
 The full-size block goes from RTL to a routed GDS with one `make NUM_CORES=8 signoff`.
-The last run, route-g (clean clone, every stage with the inputs of commit e097170), carried the fixes for the two faults that kept route-f from being a hand-off:
+The last run that reached a routed database, route-g (clean clone, every stage with the inputs of commit e097170), carried the fixes for the two faults that kept route-f from being a hand-off:
 
 - The scan re-stitch fault (design review R5.16) is fixed, and `make equiv-cts` now runs sign-off's equivalence check on the tree stage before routing. In route-g it passed there, and sign-off's equiv, rtl and gatesim passed on the routed database.
 - The cause of route-f's routing, DRC and LVS faults (R5.17) was found: the ECO ran `extract_parasitics` in the route session, and extraction re-encodes every routed wire and drops the router's patches (212,620 patches in route-f's router database, 1,262 after one extraction). Extraction now runs in a session of its own on a written copy (`flow/extract.tcl`).
@@ -19,14 +19,14 @@ Route-g's router reached 0 violations (1 h 55 min, peak 33.1 GB), and the ECO in
 The router's own database was therefore filled, streamed and judged by the whole sign-off in a scratch folder: routing, DRC (126 windows), LVS, equiv, rtl, gatesim and power (49.6 mW at the workload) pass there; slack, electrical and clocks fail because that database has no ECO, and static IR at the workload reads 3.94% on VDD and 3.18% on VSS against 3%.
 Every open item is a row in `signoff/pending` with its figure and cause.
 
-Since route-g, the two open layout faults that the ECO cannot reach have changes at their cause, judged so far only up to global routing (records `cts-skew`, `ir-stacks` and `cts-next`, the last with both changes and the fixes of design review R5.18 to R5.21 at commit 87bd79b, through global routing with no overflow):
+Since route-g, the two open layout faults that the ECO cannot reach have changes at their cause, judged so far only up to global routing (records `cts-skew`, `ir-stacks` and `cts-next`, the last with both changes and the fixes of design review R5.18 to R5.21 at commit 87bd79b, through global routing with no overflow and the router's first pass with access to every pin):
 
 - Port skew: after the tree, the port registers of clk are grouped below their clock gate, and an early group gets a chain of buffers below the gate. The worst port register on estimated wires went from 48.9 ps ahead of the mean to within 26.5 to 30.1 ps of it, against the 50 ps bound that sign-off applies on extracted wires.
 - Static IR: the rails in the SRAM channels had one stack each, 10 um from the clock leaf buffers at their far end. A stack at each rail end beside a strap brings OpenROAD's own analysis after the tree from 3.73% (VDD) and 2.97% (VSS) to 2.25% and 2.15%, with the clock cells at their own power (that analysis read 3.73% where sign-off read 3.94% on route-g).
 
 Run route-h (clean clone of commit 7c4ff6b, for the ECO after its fixes) was stopped in the router's second pass: this machine runs the router at about half route-g's speed, and a whole `make signoff` would take 9 to 10 h. No routed database therefore has the ECO's fixes, the port register step or the end stacks, and none of them has been judged by sign-off.
 
-Figures name their run: route-b (RTL freeze commit 0760e8e, flow of commit 919fef8), route-e (commit 146a3ef through routing, no ECO), route-f (clean clone, inputs of commit 452c37e, whole `make signoff`), route-g (clean clone, inputs of commit e097170; route stage stopped after the ECO's router, sign-off on the router's own database), route-h (clean clone of commit 7c4ff6b, stopped in the router), ir-grid (commit 393c9f2), grid-drc (commit 3d570ff), cts-skew and ir-stacks (the tree stage of route-h with each change, commit b93999e) and cts-next (commit 87bd79b, through global routing). Records are in `runs/`.
+Figures name their run: route-b (RTL freeze commit 0760e8e, flow of commit 919fef8), route-e (commit 146a3ef through routing, no ECO), route-f (clean clone, inputs of commit 452c37e, whole `make signoff`), route-g (clean clone, inputs of commit e097170; route stage stopped after the ECO's router, sign-off on the router's own database), route-h (clean clone of commit 7c4ff6b, stopped in the router), ir-grid (commit 393c9f2), grid-drc (commit 3d570ff), cts-skew and ir-stacks (the tree stage of route-h with each change, commit b93999e) and cts-next (commit 87bd79b with the IR script of commit 331925d, through global routing and the router's first pass). Records are in `runs/`.
 
 ## RTL freeze
 
