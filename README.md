@@ -70,6 +70,7 @@ The locked size setting `cells = 98000`, twice the estimate, is met with the che
 - If the route stage fails after the router, its two hours are lost except `5_2_route_router.odb`, and the ECO's routed database is not kept; route-g lost 1 h 7 min of ECO routing that way.
 - Static IR at the workload is over the 3% bound on both rails in route-g (VDD 3.94%, VSS 3.18%). The cause (one stack on each SRAM channel rail, far from the clock leaf buffers) is fixed by the rail end stacks, judged only by OpenROAD's analysis after the tree (2.25%, 2.15%); 306 channel rail ends stay without a stack of their own, and the kit's deck and the router have not seen the new stacks (223 or more stand within 1 um of a macro pin on its M4 track).
 - clk port skew at SS is over its bound in route-g (59.6 ps). The port register step after the tree brings every port register within 30 ps on estimated wires, but extraction moved the gated input registers about 11 ps further in route-g, the ECO does not rebalance them on extracted wires, and the step warns rather than stops when a group stays outside 30 ps (R5.20). It reads each register's arrival through procedures of sign-off's SDC library (`/opt/signoff/sdc.tcl`) that are not its documented interface, so a new version of that library can stop the tree stage.
+- CI (`bash .ci/run`) took 36 min on the present machine, about 20 min on the earlier one; most of it is synthesis and placement.
 - A whole `make signoff` takes 9 to 10 h on the present machine at 8 threads (route-h), longer than one working session, and the route stage alone about 7 h. On 12 threads the router's first pass took 59% of that time for 1.2 GB more memory (cts-next); a whole run at 12 threads has not been tried, and the ECO's router memory at that count is unknown (39.4 GB at 8 in route-g).
 - The M8 mesh keeps openings that break the kit rules M8.S.6, M8.S.8 and M8.W.2, which sign-off does not judge (R5.13), and two cases that this floorplan does not reach could draw short pieces (R5.14, R5.15).
 - The header-cache SRAMs are clocked 96 to 108 ps ahead of their earliest read register, within the clock check's 150 ps; the address path's share of that lead is not yet judged (R5.2).
