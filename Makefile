@@ -78,9 +78,13 @@ route: cts equiv-cts
 	  flow/pre_detail_route.tcl flow/post_detail_route.tcl flow/eco.tcl flow/extract.tcl $(SDC) -- \
 	  $(ORFS) $(LATE_REPAIR) $(ECO_SETTINGS) do-route
 
+# Final stage, with the routing-free timing ECO (flow/final_eco.tcl: threshold swaps in place, timed
+# on extracted wires) before the final database is written. Its margins go on the command line.
+FINAL_ECO_SETTINGS = FINAL_ECO_SETUP_MARGIN=5 FINAL_ECO_HOLD_MARGIN=2 FINAL_ECO_SLVT_LIMIT=20 FINAL_ECO_TRIALS=5000
+
 final: route
-	@scripts/stage final $(STAMPS)/route flow/config.mk flow/pre_final.tcl -- \
-	  $(ORFS) do-final do-gds
+	@scripts/stage final $(STAMPS)/route flow/config.mk flow/pre_final.tcl flow/final_eco.tcl flow/extract.tcl -- \
+	  $(ORFS) $(FINAL_ECO_SETTINGS) do-final do-gds
 
 # Sign-off, then the project's own checks on the same database; either failing fails the target
 OWN_CHECKS = check-macros check-clocks check-m7 check-utilisation scan-shift fourstate

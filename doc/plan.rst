@@ -903,6 +903,14 @@ SLVT is used only where timing repair needs it, at most 25% of placed standard c
 In run route-b that limit was 32,664 of 130,658 cells, and 1,684 (1.3%) were SLVT.
 The project's own count is run after each flow stage.
 
+The three flavours of a cell share one layout apart from their implant layers (size, pins and obstructions are equal for all 212 cells of the kit's LEFs), so a swap of flavour in place never touches a wire.
+The final stage uses this for its last timing repair (``flow/final_eco.tcl``).
+It extracts the filled, routed database in a session of its own and then walks the failing paths: on a setup path a cell goes one step faster (RVT to LVT, LVT to SLVT) while the hold slack through it keeps its 2 ps margin, and on a hold path one step slower while the setup slack through it keeps its 5 ps margin.
+A swap stays only when its endpoint improves.
+Registers, clock gates and every cell on a clock net are left alone, SLVT stays under 20% of the cells, and the step stops at 2,000 trials or 45 minutes.
+If the worst setup or hold slack ends worse than it began, every swap is taken back.
+That happened in a trial on the global router's estimate, where a swapped cell loses its nets' estimate until the next estimate, so the swaps were judged on wrong figures; extracted parasitics stay in place through a swap (checked on the flow's small example design, where the timing before and after reading the SPEF again was the same).
+
 Timing budgets
 --------------
 
