@@ -909,7 +909,8 @@ It extracts the filled, routed database in a session of its own and then walks t
 A swap stays only when its endpoint improves.
 Registers, clock gates and every cell on a clock net are left alone, SLVT stays under 20% of the cells, and the step stops at 2,000 trials or 45 minutes.
 If the worst setup or hold slack ends worse than it began, every swap is taken back.
-That happened in a trial on the global router's estimate, where a swapped cell loses its nets' estimate until the next estimate, so the swaps were judged on wrong figures; extracted parasitics stay in place through a swap (checked on the flow's small example design, where the timing before and after reading the SPEF again was the same).
+That happened in a trial on the global routing database of run cts-next timed on the global router's estimate (record final-eco): after five swaps for setup the worst hold slack read -24.2 ps where it had been +4.9 ps, the swaps were judged on figures that a fresh estimate did not repeat, and the cause was not traced.
+With extracted parasitics the timing after a swap and after reading the SPEF again was the same on the flow's small example design.
 
 Timing budgets
 --------------
