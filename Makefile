@@ -81,7 +81,7 @@ route: cts equiv-cts
 # Final stage, with the routing-free timing ECO (flow/final_eco.tcl: threshold swaps in place, timed
 # on extracted wires) before the final database is written. Its margins go on the command line.
 FINAL_ECO_SETTINGS = FINAL_ECO_SETUP_MARGIN=5 FINAL_ECO_HOLD_MARGIN=2 FINAL_ECO_SLVT_LIMIT=20 \
-  FINAL_ECO_TRIALS=2000 FINAL_ECO_MINUTES=45
+  FINAL_ECO_TRIALS=1000 FINAL_ECO_MINUTES=90 FINAL_ECO_SLEW_LIMIT=320 FINAL_ECO_SLEW_MARGIN=10
 
 final: route
 	@scripts/stage final $(STAMPS)/route flow/config.mk flow/pre_final.tcl flow/final_eco.tcl flow/extract.tcl -- \

@@ -11,6 +11,7 @@ They were checked where possible on a scratch floorplan database built with that
 Findings R5.18 onwards came from a reading of the port register step after the tree, the stacks at the rail ends and the IR script's treatment of clock cells, checked on the supply shapes of the floorplan and on the tree-stage databases of records cts-skew and ir-stacks.
 On it no two V5 to V8 cuts of either net are closer than 45 nm, no copied mesh stack lands on one of pdngen's, every V8 cut lies at least 25 nm inside an M9 strap of its net, and every rail crossing has its stack.
 By reading, the ECO's early return when it changed nothing ends only its own script, and a step that fails stops the route stage before ``5_2_route.odb`` is written.
+Findings R5.22 onwards came from a reading of the final stage's threshold-swap ECO, checked on the flow's small example design. On that design the reading found that a final stage with the step writes every result and a merged GDS with the SLVT cells, that the kit's DRC deck gives the same results before and after the swaps, that the take-back restores the timing exactly, and that the script's SLVT count and the project's own count differ only by tie cells. Equivalence and LVS were not run on it.
 
 The last column names the testbench run (``+test=...``) or the flow and sign-off check that shows the fix works.
 The state column says what the covering run showed on the current RTL, or that it has not been run yet.
@@ -389,3 +390,57 @@ The state column says what the covering run showed on the current RTL, or that i
        The end stacks get a group of their own in the report.
      - own IR analysis on the floorplan with the end stacks (``ir_cuts.rpt``)
      - fixed in ``scripts/ir_cuts.tcl``: a V5, V6 or V7 cut inside a macro counts as an SRAM cut only on an SRAM M5 strap, and otherwise as a rail cut. In record cts-next the SRAM groups count 424 VDD and 408 VSS cuts on each of V5, V6 and V7
+   * - R5.22
+     - medium
+     - The take-back in ``flow/final_eco.tcl`` undoes every swap when the worst setup or hold slack ends more than 0.1 ps below its value before the step, but each swap is allowed to take the other side down to its margin (setup 5 ps, hold 2 ps).
+       So any kept swap that eats into the other side's worst endpoint throws away the whole repair, although no margin was broken.
+       On the flow's small example design (``gcd``, every cell moved to LVT first, 404 ps clock, input hold delay 22 ps, the script unchanged with margins 5 and 2), setup stood at +8.0 ps and hold at -7.9 ps on 15 endpoints.
+       The hold pass swapped 35 cells slower and brought hold to -4.9 ps with setup at +5.4 ps, above its margin, and warning FLW 980 then took all 35 back, so the step ended at -7.9 ps.
+       With a 480 ps clock the same happened with setup at +84.0 ps before and +81.4 ps after.
+       The same rule applies to setup swaps against the worst hold endpoint, which is the final stage's usual case (setup failing, hold met a few ps above 2 ps).
+       The warning goes to the log only, and ``6_final_eco.rpt`` shows the restored figures without saying why.
+     - A side is judged worse only when its worst slack ends below both its value before and its margin.
+       On a breach, take back in reverse order only the swaps on paths to the endpoints that broke it, and read the SPEF again after that.
+       Write the take-back and its reason into ``6_final_eco.rpt``.
+     - example design with the settings above (hold kept, setup at or above 5 ps); final stage report of the next routed run
+     - fixed in ``flow/final_eco.tcl``: a side counts as worse only below both its start and its margin, swaps are taken back last first until it is not, and the take-back is written into ``6_final_eco.rpt``. The take-back acts on all swaps of the side in turn, not only on those of the broken endpoints
+   * - R5.23
+     - medium
+     - The step's result depends on the wall clock.
+       It stops at ``FINAL_ECO_MINUTES`` (45) and keeps the swaps made so far, so the same inputs give a different final netlist on a slower or busier machine, and the stage stamp still marks the stage as made.
+       On the example design, three runs with the same inputs and a 2.4 s limit swapped 68, 65 and 64 cells (setup TNS -2.63, -2.63 and -2.64 ns), and without the limit 114 cells every time (also at one thread).
+       Whether 45 min binds on the full block has not been measured.
+       The only full-size figures come from the trial on global routing estimates, where the passes took about 300 s for 12 kept swaps, and each SLVT trial there counts the SLVT share by walking every instance of the block.
+     - Make the trial count the only rule that ends the step normally, so that a rerun gives the same netlist.
+       Keep a time limit as a guard that stops the stage with an error rather than writing a partial result.
+       Keep the SLVT count as a running figure that each kept swap updates, instead of walking every instance before each SLVT trial.
+     - two runs of the final stage on the same route database give the same ``6_final.v``
+     - fixed in ``flow/final_eco.tcl``: 1,000 trials end the step, and the 90 minute limit stops the stage with error FLW 979. The SLVT count is kept up to date by each swap. The time of the step on the block has not been measured on extracted wires
+   * - R5.24
+     - medium
+     - The step does not look at slew or capacitance, and a swap one threshold slower raises the driver's output transition.
+       In the kit's SS Liberty a BUFx2 whose output transition is 270.1 ps as LVT gives 331.1 ps as RVT at the same load and input slew (+22.6%), over the 320 ps limit.
+       The route stage's ECO repairs slew only to a 10% margin (``ECO_SLEW_MARGIN=10``, pins up to 288 ps), and route-g had 106 pins over the limit at SS before its ECO, so pins near the limit are expected.
+       The hold pass swaps port buffers and other drivers freely.
+       On the example design its 35 kept hold swaps raised the transition at 14 output pins, for example ``input34/Y`` from 11.5 to 12.6 ps, and the step's figures report neither slew nor capacitance.
+     - Reject a swap that leaves any pin of the swapped cell's nets over the limit less the route ECO's 10% margin, and report the slew and capacitance counts before and after as the route stage's ECO does.
+     - ``6_final_eco.rpt`` with slew and capacitance counts; sign-off electrical on the next routed run
+     - fixed in ``flow/final_eco.tcl``: a swap that leaves a net the cell drives over 288 ps (320 ps less 10%) and higher than before is refused, and the report gives the slew and capacitance counts before and after
+   * - R5.25
+     - low
+     - The trial limit counts entries that are not trials.
+       A cell is put in the tried set before the step finds out that it has no faster or slower neighbour or that the SLVT share is at its limit, so these count against the 2,000 trials and warning FLW 978 then reports the limit as reached.
+       On the example design the setup passes filled 321 entries with 217 real trials (76 cells already at the end of the range, 28 held by the SLVT limit), and the hold passes 59 entries with 35 real trials (24 cells already RVT).
+       In the block most cells are LVT or RVT from synthesis, so hold paths through RVT cells spend the budget in the same way.
+     - Count only swaps that were tried with ``replace_cell``, and keep the skipped cells in a set of their own so that they are still not looked at again.
+     - trial count in the final stage log against the number of swaps tried
+     - fixed in ``flow/final_eco.tcl``: only swaps made with ``replace_cell`` count as trials; skipped cells stay in the looked-at set
+   * - R5.26
+     - low
+     - A swap is checked on its own endpoint and on the other side through its output pin only.
+       Its input capacitance also changes by 2 to 5% between thresholds, which moves the delay of the driver of each input net and so every other path through that driver.
+       On the example design the first setup swap of ``_297_`` lowered the setup slack of 31 endpoints that have no path through ``_297_/Y`` by 0.13 to 0.18 ps, 295 such losses came with 190 kept setup swaps, and the hold swap of ``_346_`` took the failing endpoint ``ctrl.state.out[1]$_DFF_P_/D`` from -4.82 to -4.88 ps.
+       Each loss is small, but nothing bounds their sum on endpoints that are not the worst, and on the worst one they trigger the take-back of R5.22.
+     - Judge the other side, and the same side outside the swapped path, through the driver pins of the cell's input nets as well as through its output pin.
+     - example design, no endpoint below its margin that was above it before the step
+     - fixed in ``flow/final_eco.tcl``: the drivers of the cell's input nets are watched on both sides with its output pins, through the timer's pin slacks

@@ -905,12 +905,16 @@ The project's own count is run after each flow stage.
 
 The three flavours of a cell share one layout apart from their implant layers (size, pins and obstructions are equal for all 212 cells of the kit's LEFs), so a swap of flavour in place never touches a wire.
 The final stage uses this for its last timing repair (``flow/final_eco.tcl``).
-It extracts the filled, routed database in a session of its own and then walks the failing paths: on a setup path a cell goes one step faster (RVT to LVT, LVT to SLVT) while the hold slack through it keeps its 2 ps margin, and on a hold path one step slower while the setup slack through it keeps its 5 ps margin.
-A swap stays only when its endpoint improves.
-Registers, clock gates and every cell on a clock net are left alone, SLVT stays under 20% of the cells, and the step stops at 2,000 trials or 45 minutes.
-If the worst setup or hold slack ends worse than it began, every swap is taken back.
-That happened in a trial on the global routing database of run cts-next timed on the global router's estimate (record final-eco): after five swaps for setup the worst hold slack read -24.2 ps where it had been +4.9 ps, the swaps were judged on figures that a fresh estimate did not repeat, and the cause was not traced.
-With extracted parasitics the timing after a swap and after reading the SPEF again was the same on the flow's small example design.
+It extracts the filled, routed database in a session of its own and then walks the failing paths: on a setup path a cell goes one step faster (RVT to LVT, LVT to SLVT), and on a hold path one step slower.
+A swap stays only when its endpoint improves and when neither the cell's output pins nor the drivers of its inputs drop below the 5 ps setup or 2 ps hold margin where they were above it.
+The drivers are watched because the input capacitance differs by 2 to 5% between flavours.
+The nets that the cell drives must also stay under 288 ps of slew (the 320 ps limit less 10%), since a slower flavour raises the output transition by up to a fifth.
+Registers, clock gates and every cell on a clock net are left alone, and SLVT stays under 20% of the cells.
+The step ends after 1,000 trials, so a rerun gives the same netlist, and a 90 minute limit stops the stage with an error.
+If the worst setup or hold slack ends below both its start and its margin, the swaps are taken back, last first, until it no longer does.
+The first version took back every swap on any loss, which threw away good hold repairs on the flow's small example design (design review R5.22).
+In a trial on the global routing database of run cts-next timed on the global router's estimate (record final-eco), the figures that the swaps were judged on were not repeated by a fresh estimate, and the take-back acted; the cause was not traced.
+With extracted parasitics the timing after a swap and after reading the SPEF again was the same on the example design.
 
 Timing budgets
 --------------

@@ -7,14 +7,15 @@
 # layers, so a swap leaves every wire where it is and needs no router. A fresh router session on a
 # routed database routes every net again from its guides (tried on the flow's small example design),
 # so a repair that moves or adds a cell belongs to the route stage's ECO (flow/eco.tcl), not here.
-#   Setup: a cell on a failing setup path goes one threshold faster (RVT to LVT, LVT to SLVT) where
-#   the hold slack through it keeps FINAL_ECO_HOLD_MARGIN, to FINAL_ECO_SETUP_MARGIN (ps). SLVT stays
-#   under FINAL_ECO_SLVT_LIMIT percent of the cells (the leakage allows 25).
-#   Hold: a cell on a failing hold path goes one threshold slower (SLVT to LVT, LVT to RVT) where
-#   the setup slack through it keeps FINAL_ECO_SETUP_MARGIN, to FINAL_ECO_HOLD_MARGIN (ps).
-# The resizer's own vt_swap move (repair_timing -sequence vt_swap) swapped nothing on the flow's
-# small example design with all three thresholds loaded, so the swaps are made here.
-# Any change other than a swap in place stops the stage. FINAL_ECO=0 skips the step and says so.
+#   Setup: a cell on a failing setup path goes one threshold faster (RVT to LVT, LVT to SLVT).
+#   Hold: a cell on a failing hold path goes one threshold slower (SLVT to LVT, LVT to RVT).
+# A swap stays when its endpoint improves and no output pin of the cell or driver of its inputs
+# drops below FINAL_ECO_SETUP_MARGIN or FINAL_ECO_HOLD_MARGIN (ps) where it was above, and the nets it
+# drives stay within FINAL_ECO_SLEW_LIMIT less FINAL_ECO_SLEW_MARGIN percent. SLVT stays under
+# FINAL_ECO_SLVT_LIMIT percent of the cells (the leakage allows 25). FINAL_ECO_TRIALS ends the step;
+# FINAL_ECO_MINUTES stops the stage with an error. The resizer's own vt_swap move
+# (repair_timing -sequence vt_swap) swapped nothing on the example design with all three thresholds
+# loaded, so the swaps are made here. FINAL_ECO=0 skips the step and says so.
 
 proc final_eco_env {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
@@ -171,48 +172,79 @@ proc final_eco_neighbour {master direction} {
   return $neighbour
 }
 
-# Worst slack of the paths through a pin, or of the paths to an endpoint
-proc final_eco_slack {option object side} {
+# Worst slack of the paths to an endpoint
+proc final_eco_endpoint_slack {endpoint side} {
   set worst 1e30
-  foreach path [find_timing_paths $option $object -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -to $endpoint -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
 }
 
-# Share of SLVT among the standard cells
-proc final_eco_slvt_share {} {
-  set cells 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
-    incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-      incr slvt
+# Pins whose slack and slew a swap can move: the cell's output pins and the drivers of its input nets.
+# A new threshold also changes the input capacitance by a few percent, and so the delay of each
+# input's driver on every path through it.
+proc final_eco_watch_pins {inst} {
+  set pins {}
+  foreach pin [get_pins -of_objects $inst] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[get_property $pin direction] eq "output"} {
+      lappend pins $pin
+    } elseif {$net ne ""} {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        lappend pins $driver
+      }
     }
   }
-  expr {$cells ? 100.0 * $slvt / $cells : 0.0}
+  return $pins
 }
 
-# One repair pass. side max: failing setup paths, cells one threshold faster while hold through them
-# keeps its margin; side min: failing hold paths, cells one threshold slower while setup through them
-# keeps its margin. A swap stays only if its endpoint's slack improves. Registers, clock gates and
-# cells on clock nets are left alone, so the clock tree keeps its balance.
-# replace_cell keeps the instance's pins, so the extracted parasitics of its nets stay in place.
-proc final_eco_pass {side} {
-  global final_eco_setup_margin final_eco_hold_margin final_eco_tried
-  if {$side eq "max"} {
-    set margin $final_eco_setup_margin
-    set other min
-    set other_margin $final_eco_hold_margin
-    set direction faster
-  } else {
-    set margin $final_eco_hold_margin
-    set other max
-    set other_margin $final_eco_setup_margin
-    set direction slower
+# Slack of each watched pin on both sides, and the worst slew on the nets that the cell drives
+proc final_eco_pin_figures {pins inst} {
+  set figures {}
+  foreach pin $pins {
+    lappend figures [get_property $pin slack_max] [get_property $pin slack_min]
   }
+  set slew 0.0
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach load [get_pins -quiet -of_objects $net] {
+      set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      set slew [expr {max($slew, [get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+    }
+  }
+  return [list $figures $slew]
+}
+
+# A swap is refused when it takes a watched pin below its margin on either side, lower than it was,
+# or leaves the driven nets' slew over the limit less its margin and higher than it was.
+proc final_eco_harmful {before after} {
+  lassign $before slacks_before slew_before
+  lassign $after slacks_after slew_after
+  foreach {setup_before hold_before} $slacks_before {setup_after hold_after} $slacks_after {
+    if {$setup_after < $::final_eco_setup_margin && $setup_after < $setup_before - 0.01} {
+      return 1
+    }
+    if {$hold_after < $::final_eco_hold_margin && $hold_after < $hold_before - 0.01} {
+      return 1
+    }
+  }
+  expr {$slew_after > $::final_eco_slew_target && $slew_after > $slew_before}
+}
+
+# One repair pass. side max: failing setup paths, cells one threshold faster; side min: failing hold
+# paths, cells one threshold slower. A swap stays only if its endpoint's slack improves and
+# final_eco_harmful finds nothing. Registers, clock gates and cells on clock nets are left alone, so
+# the clock tree keeps its balance. replace_cell keeps the instance's pins, so the extracted
+# parasitics of its nets stay in place.
+proc final_eco_pass {side} {
+  global final_eco_tried final_eco_kept
+  set margin [expr {$side eq "max" ? $::final_eco_setup_margin : $::final_eco_hold_margin}]
+  set direction [expr {$side eq "max" ? "faster" : "slower"}]
+
   # Path objects do not outlive a change of the netlist, so each path is read into names first
   set paths {}
   foreach path [find_timing_paths -path_delay $side -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
@@ -225,6 +257,7 @@ proc final_eco_pass {side} {
     }
     lappend paths [list [get_full_name [get_property $path endpoint]] $pins]
   }
+
   set swaps 0
   foreach entry $paths {
     lassign $entry endpoint_name pins
@@ -232,9 +265,9 @@ proc final_eco_pass {side} {
     if {$endpoint eq ""} {
       set endpoint [get_ports $endpoint_name]
     }
-    set slack [final_eco_slack -to $endpoint $side]
+    set slack [final_eco_endpoint_slack $endpoint $side]
     foreach pin_name $pins {
-      if {$slack >= $margin || [dict size $final_eco_tried] >= $::final_eco_limit || [clock seconds] > $::final_eco_deadline} break
+      if {$slack >= $margin || $::final_eco_trials >= $::final_eco_limit} break
       set pin [get_pins -quiet $pin_name]
       if {$pin eq ""} continue
       set inst [get_cells -quiet -of_objects $pin]
@@ -243,7 +276,7 @@ proc final_eco_pass {side} {
       set db_inst [[ord::get_db_block] findInst $name]
       if {$db_inst eq "NULL"} continue
       set master [[$db_inst getMaster] getName]
-      # Each cell is tried once on each threshold, so a cell can move two steps over two rounds
+      # Each cell is looked at once on each threshold, so a cell can move two steps over two rounds
       if {[dict exists $final_eco_tried $side,$name,$master]} continue
       dict set final_eco_tried $side,$name,$master 1
       if {[regexp {^(DFF|DHL|DLL|ICG|SDF|ASYNC)} $master]} continue
@@ -257,70 +290,108 @@ proc final_eco_pass {side} {
       if {$on_clock} continue
       set neighbour [final_eco_neighbour $master $direction]
       if {$neighbour eq ""} continue
-      if {[string match *_SL $neighbour] && [final_eco_slvt_share] >= $::final_eco_slvt_limit} continue
-      set other_before [final_eco_slack -through $pin $other]
+      set slvt_change [expr {[string match *_SL $neighbour] - [string match *_SL $master]}]
+      if {$slvt_change > 0 && 100.0 * ($::final_eco_slvt + 1) / $::final_eco_cells > $::final_eco_slvt_limit} continue
+
+      incr ::final_eco_trials
+      set watch [final_eco_watch_pins $inst]
+      set before [final_eco_pin_figures $watch $inst]
       replace_cell $name $neighbour
-      set new_slack [final_eco_slack -to $endpoint $side]
-      set other_after [final_eco_slack -through $pin $other]
-      if {$new_slack <= $slack || ($other_after < $other_margin && $other_after < $other_before)} {
+      set new_slack [final_eco_endpoint_slack $endpoint $side]
+      if {$new_slack <= $slack || [final_eco_harmful $before [final_eco_pin_figures $watch $inst]]} {
         replace_cell $name $master
         continue
       }
+      incr ::final_eco_slvt $slvt_change
+      lappend final_eco_kept [list $name $master $neighbour $endpoint_name]
       set slack $new_slack
       incr swaps
+    }
+    if {[clock seconds] > $::final_eco_deadline} {
+      utl::error FLW 979 "Final ECO passed its time limit of [final_eco_env FINAL_ECO_MINUTES 90] minutes after $::final_eco_trials trials; run the final stage again with FINAL_ECO_TRIALS lower"
     }
   }
   return [list [llength $paths] $swaps]
 }
 
-set final_eco_limit [final_eco_env FINAL_ECO_TRIALS 2000]
-set final_eco_deadline [expr {[clock seconds] + 60 * [final_eco_env FINAL_ECO_MINUTES 45]}]
+# Standard cells and SLVT among them, kept up to date by each swap
+set final_eco_cells 0
+set final_eco_slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  incr final_eco_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr final_eco_slvt
+  }
+}
+
+# The trial count ends the step, so a rerun gives the same netlist; the time limit only guards
+set final_eco_limit [final_eco_env FINAL_ECO_TRIALS 1000]
+set final_eco_deadline [expr {[clock seconds] + 60 * [final_eco_env FINAL_ECO_MINUTES 90]}]
 set final_eco_slvt_limit [final_eco_env FINAL_ECO_SLVT_LIMIT 20]
+set final_eco_slew_target [expr {[final_eco_env FINAL_ECO_SLEW_LIMIT 320] * (1 - [final_eco_env FINAL_ECO_SLEW_MARGIN 10] / 100.0)}]
+set final_eco_trials 0
 set final_eco_tried [dict create]
-set final_eco_counts [dict create max 0 min 0]
+set final_eco_kept {}
+set final_eco_slew_before [sta::max_slew_violation_count]
+set final_eco_cap_before [sta::max_capacitance_violation_count]
 foreach side {max min max} {
   for {set round 1} {$round <= 5} {incr round} {
     lassign [final_eco_pass $side] paths swaps
-    dict incr final_eco_counts $side $swaps
-    utl::report [format "Final ECO %s round %d: %d paths under the margin, %d cells swapped %s; worst setup %.1f ps, hold %.1f ps" \
+    utl::report [format "Final ECO %s round %d: %d paths under the margin, %d cells swapped %s; worst setup %.1f ps, hold %.1f ps; %d trials" \
       [expr {$side eq "max" ? "setup" : "hold"}] $round $paths $swaps [expr {$side eq "max" ? "faster" : "slower"}] \
-      [final_eco_worst max] [final_eco_worst min]]
+      [final_eco_worst max] [final_eco_worst min] $final_eco_trials]
     if {!$swaps} break
   }
 }
-if {[dict size $final_eco_tried] >= $final_eco_limit} {
+if {$final_eco_trials >= $final_eco_limit} {
   utl::warn FLW 978 "Final ECO stopped at its limit of $final_eco_limit trials"
+  puts $final_eco_file "Stopped at the limit of $final_eco_limit trials"
 }
-if {[clock seconds] > $final_eco_deadline} {
-  utl::warn FLW 979 "Final ECO stopped at its time limit"
-}
-# The figures after the swaps, on the parasitics read again. If the worst setup or the worst hold
-# slack ends worse than before, every swap is taken back.
+
+# Take-back
+# On the parasitics read again, a side whose worst slack ended below both its start and its margin
+# has its swaps taken back, last first, until it is back at one of the two.
 final_eco_annotate $final_eco_spef
-set final_eco_worse 0
+proc final_eco_breach {side} {
+  set before [final_eco_worst_of $::final_eco_before $side]
+  set margin [expr {$side eq "max" ? $::final_eco_setup_margin : $::final_eco_hold_margin}]
+  set after [final_eco_worst $side]
+  expr {$after < $before - 0.1 && $after < $margin}
+}
+set final_eco_taken_back 0
 foreach side {max min} {
-  set before_worst [final_eco_worst_of $final_eco_before $side]
-  set after_worst [final_eco_worst $side]
-  if {$after_worst < $before_worst - 0.1} {
-    utl::warn FLW 980 [format "Final ECO: worst %s slack %.1f ps after the swaps against %.1f ps before; every swap is taken back" \
-      [expr {$side eq "max" ? "setup" : "hold"}] $after_worst $before_worst]
-    set final_eco_worse 1
+  if {![final_eco_breach $side]} continue
+  set line [format "Worst %s slack %.1f ps after the swaps against %.1f ps before, under its margin; swaps taken back, last first" \
+    [expr {$side eq "max" ? "setup" : "hold"}] [final_eco_worst $side] [final_eco_worst_of $final_eco_before $side]]
+  utl::warn FLW 980 $line
+  puts $final_eco_file $line
+  while {[llength $final_eco_kept] && [final_eco_breach $side]} {
+    lassign [lindex $final_eco_kept end] name master neighbour
+    set final_eco_kept [lrange $final_eco_kept 0 end-1]
+    replace_cell $name $master
+    incr final_eco_slvt [expr {[string match *_SL $master] - [string match *_SL $neighbour]}]
+    incr final_eco_taken_back
   }
 }
-if {$final_eco_worse} {
-  dict for {name entry} $final_eco_original {
-    set master [lindex $entry 0]
-    if {[[[[ord::get_db_block] findInst $name] getMaster] getName] ne $master} {
-      replace_cell $name $master
-    }
-  }
+if {$final_eco_taken_back} {
   final_eco_annotate $final_eco_spef
-  dict set final_eco_counts max 0
-  dict set final_eco_counts min 0
+  puts $final_eco_file "$final_eco_taken_back swaps taken back"
 }
 
 set final_eco_swaps [final_eco_swaps $final_eco_original [final_eco_state]]
 set final_eco_after [final_eco_figures]
-final_eco_report [format "Final ECO, after: %d cells on another threshold (%d swaps faster for setup, %d slower for hold); SLVT %.1f%% of the cells" \
-  $final_eco_swaps [dict get $final_eco_counts max] [dict get $final_eco_counts min] [final_eco_slvt_share]] $final_eco_after
+set final_eco_faster 0
+foreach kept $final_eco_kept {
+  lassign $kept name master neighbour
+  incr final_eco_faster [expr {[lsearch {R L SL} [regsub {.*_ASAP7_75t_} $neighbour {}]] > [lsearch {R L SL} [regsub {.*_ASAP7_75t_} $master {}]]}]
+}
+final_eco_report [format "Final ECO, after: %d cells on another threshold (%d swaps kept, %d faster for setup, %d slower for hold, of %d tried); SLVT %.1f%% of the cells" \
+  $final_eco_swaps [llength $final_eco_kept] $final_eco_faster [expr {[llength $final_eco_kept] - $final_eco_faster}] $final_eco_trials \
+  [expr {100.0 * $final_eco_slvt / $final_eco_cells}]] $final_eco_after
+set line [format "  slew pins over the limit %d before, %d after; capacitance pins %d before, %d after" \
+  $final_eco_slew_before [sta::max_slew_violation_count] $final_eco_cap_before [sta::max_capacitance_violation_count]]
+utl::report $line
+puts $final_eco_file $line
 close $final_eco_file
