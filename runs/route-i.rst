@@ -1,0 +1,66 @@
+route-i: the port register step, the rail end stacks and the ECO's fixes through routing, on 12 threads
+=======================================================================================================
+
+Run route-i is ``make NUM_CORES=12 signoff`` in a fresh clone of commit d445fa7, started at 04:33 UTC on 2026-12-24 on this machine's 47 GB with no swap.
+Its ``build/`` began as a copy of run cts-next's work folder, whose synthesis, floorplan, placement, tree and tree-stage equivalence stages were made with the same inputs (commit 87bd79b; ``git diff 87bd79b d445fa7`` touches no stage input), so ``make`` found those stages up to date and started at the route stage.
+It is therefore not a run from an empty ``build/``: the stages before routing ran on 6 or 8 threads in cts-next, and the route stage on 12.
+Before the final stage began, the clone was moved to commit 3ccb20f, which adds the final stage's threshold-swap ECO (``flow/final_eco.tcl``, record final-eco) and changes no input of the route stage.
+
+It is the first routed run with the port register step after the tree, the rail end stacks, the fixes of design review R5.18 to R5.21, and the ECO after its two fixes of route-g (port slew step in a procedure, extraction in its own session).
+
+Global routing
+--------------
+
+Global routing repeated cts-next exactly on 12 threads: 1,402,716 um with no overflow, 526 hold buffers, setup -12.4 ps on three address pins of ``u_header_cache/g_bank[1].g_column[3]`` (a BUFx12f driving 87 ps of wire) with the 20 ps margin, in 39 min 36 s and 4.2 GB.
+
+Detailed routing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time
+     - memory after it
+   * - pin access
+     - no pin without access
+     - 8.6 min
+     - 2.0 GB
+   * - 0
+     - 49,834
+     - 48.2 min
+     - 29.2 GB (peak 31.7 GB)
+   * - 1
+     - 8,644
+     - 56.2 min
+     - 30.6 GB (peak 35.4 GB)
+   * - 2
+     - 6,475
+     - 46.2 min
+     - 29.4 GB
+   * - 3
+     - 280
+     - 23.7 min
+     - 29.2 GB
+   * - 4 and 5
+     - 22, 0
+     - 5.5 min
+     - 29.2 GB
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 33:37:39, elapsed time = 02:59:54, memory = 29239.27 (MB), peak = 35415.68 (MB)
+
+On 12 threads the router took 3 h 0 min against route-g's 1 h 55 min on 8 threads on the earlier machine, with the same sequence of counts (route-g 51,039, 8,663, 6,632, 275, 24, 0).
+
+ECO in the route session
+------------------------
+
+On the router's extracted wires before the ECO, setup at SS was -32.3 ps, hold -12.9 ps, and clk_axi arrived 42.5 ps after clk.
+The ECO shortened the clk_axi chain from 19 to 17 buffers (+4.3 ps on estimated wires), buffered five ``scan_out`` ports that shared their net with chain flops, repaired 64 slew violations (71 buffers, 5 resized), sized the port buffers of ``mac_data[503]`` (347.4 to 281.8 ps) and ``mac_data[511]`` (335.0 to 270.6 ps) to BUFx4, repaired setup to +4.6 ps against its 15 ps margin (14 buffers, 61 cells resized of which 47 threshold swaps, 13 pin swaps; the worst endpoint stayed the address pin ``addr_in[0]`` of the same macro), and hold to +5.1 ps (103 buffers).
+It took the wires off 3,109 nets, and the global router off 627 more.
+
+The ECO's router then started over the whole die, as in route-g; at 80% of its first pass it held 9,843 violations after 40 min at 39.6 GB.
+This record is written while that router runs; what follows it has not been seen yet.

@@ -9,7 +9,7 @@ The block is one flat level, `sundew_enc`, with 12 SRAM macros (eight `fakeram_2
 ## Status
 
 **Not signed off.**
-The full-size block goes from RTL to a routed GDS with one `make NUM_CORES=8 signoff`.
+The full-size block goes from RTL to a routed GDS with one `make NUM_CORES=12 signoff`; each stage keeps its database, and a stopped run goes on from the last finished stage.
 The last run that reached a routed database, route-g (clean clone, every stage with the inputs of commit e097170), carried the fixes for the two faults that kept route-f from being a hand-off:
 
 - The scan re-stitch fault (design review R5.16) is fixed, and `make equiv-cts` now runs sign-off's equivalence check on the tree stage before routing. In route-g it passed there, and sign-off's equiv, rtl and gatesim passed on the routed database.
@@ -24,9 +24,13 @@ Since route-g, the two open layout faults that the ECO cannot reach have changes
 - Port skew: after the tree, the port registers of clk are grouped below their clock gate, and an early group gets a chain of buffers below the gate. The worst port register on estimated wires went from 48.9 ps ahead of the mean to within 26.5 to 30.1 ps of it, against the 50 ps bound that sign-off applies on extracted wires.
 - Static IR: the rails in the SRAM channels had one stack each, 10 um from the clock leaf buffers at their far end. A stack at each rail end beside a strap brings OpenROAD's own analysis after the tree from 3.73% (VDD) and 2.97% (VSS) to 2.25% and 2.15%, with the clock cells at their own power (that analysis read 3.73% where sign-off read 3.94% on route-g).
 
-Run route-h (clean clone of commit 7c4ff6b, for the ECO after its fixes) was stopped in the router's second pass: this machine runs the router at about half route-g's speed, and a whole `make signoff` would take 9 to 10 h. No routed database therefore has the ECO's fixes, the port register step or the end stacks, and none of them has been judged by sign-off.
+Run route-h (clean clone of commit 7c4ff6b, for the ECO after its fixes) was stopped in the router's second pass, because this machine runs the router at about half route-g's speed.
+Run route-i (`make NUM_CORES=12 signoff` in a clone of commit d445fa7, its stages before routing taken up to date from cts-next's work folder with the same inputs) is the first routed run with the port register step, the end stacks and the ECO's fixes.
+Its router ended at 0 violations after 3 h 0 min (peak 35.4 GB). On the router's extracted wires, before the ECO, setup read -32.3 ps, hold -12.9 ps and clk_axi +42.5 ps; the ECO in the route session brought them to +4.6 ps, +5.1 ps and +4.3 ps on its estimates and was routing its changes when this README was last written (record `runs/route-i.rst`).
+No sign-off check has judged route-i yet, so the port register step, the end stacks and the ECO's fixes are still unjudged by sign-off.
+The final stage now ends with a timing repair that needs no router: a cell on a failing path moves to another threshold flavour in place, whose layout differs only in its implant layers (`flow/final_eco.tcl`, record `final-eco`, design review R5.22 to R5.26). It has run on the flow's small example design and on global routing estimates of the block, not yet on the block's extracted wires.
 
-Figures name their run: route-b (RTL freeze commit 0760e8e, flow of commit 919fef8), route-e (commit 146a3ef through routing, no ECO), route-f (clean clone, inputs of commit 452c37e, whole `make signoff`), route-g (clean clone, inputs of commit e097170; route stage stopped after the ECO's router, sign-off on the router's own database), route-h (clean clone of commit 7c4ff6b, stopped in the router), ir-grid (commit 393c9f2), grid-drc (commit 3d570ff), cts-skew and ir-stacks (the tree stage of route-h with each change, commit b93999e) and cts-next (commit 87bd79b with the IR script of commit 331925d, through global routing and the router's first pass). Records are in `runs/`.
+Figures name their run: route-b (RTL freeze commit 0760e8e, flow of commit 919fef8), route-e (commit 146a3ef through routing, no ECO), route-f (clean clone, inputs of commit 452c37e, whole `make signoff`), route-g (clean clone, inputs of commit e097170; route stage stopped after the ECO's router, sign-off on the router's own database), route-h (clean clone of commit 7c4ff6b, stopped in the router), route-i (commit d445fa7 through the route stage with the stages before it from cts-next, commit 3ccb20f for the final stage), final-eco (trials of commit 3ccb20f), ir-grid (commit 393c9f2), grid-drc (commit 3d570ff), cts-skew and ir-stacks (the tree stage of route-h with each change, commit b93999e) and cts-next (commit 87bd79b with the IR script of commit 331925d, through global routing and the router's first pass). Records are in `runs/`.
 
 ## RTL freeze
 
@@ -70,8 +74,8 @@ The locked size setting `cells = 98000`, twice the estimate, is met with the che
 - If the route stage fails after the router, its two hours are lost except `5_2_route_router.odb`, and the ECO's routed database is not kept; route-g lost 1 h 7 min of ECO routing that way.
 - Static IR at the workload is over the 3% bound on both rails in route-g (VDD 3.94%, VSS 3.18%). The cause (one stack on each SRAM channel rail, far from the clock leaf buffers) is fixed by the rail end stacks, judged only by OpenROAD's analysis after the tree (2.25%, 2.15%); 306 channel rail ends stay without a stack of their own, and the kit's deck and the router have not seen the new stacks (223 or more stand within 1 um of a macro pin on its M4 track).
 - clk port skew at SS is over its bound in route-g (59.6 ps). The port register step after the tree brings every port register within 30 ps on estimated wires, but extraction moved the gated input registers about 11 ps further in route-g, the ECO does not rebalance them on extracted wires, and the step warns rather than stops when a group stays outside 30 ps (R5.20). It reads each register's arrival through procedures of sign-off's SDC library (`/opt/signoff/sdc.tcl`) that are not its documented interface, so a new version of that library can stop the tree stage.
-- CI (`bash .ci/run`) took 36 min on the present machine, about 20 min on the earlier one; most of it is synthesis and placement.
-- A whole `make signoff` takes 9 to 10 h on the present machine at 8 threads (route-h), longer than one working session, and the route stage alone about 7 h. On 12 threads the router's first pass took 59% of that time for 1.2 GB more memory (cts-next); a whole run at 12 threads has not been tried, and the ECO's router memory at that count is unknown (39.4 GB at 8 in route-g).
+- CI (`bash .ci/run`) took 36 min on the present machine (41 min beside route-i's router), about 20 min on the earlier one; most of it is synthesis and global placement.
+- A whole `make signoff` takes longer than one working session on the present machine: in route-i the route stage alone took over 5 h on 12 threads (router 3 h 0 min, peak 35.4 GB; the ECO's router about 2 h at up to about 39 GB), so a run from an empty `build/` has to go on across sessions from its stage stamps. The ECO's second router call still visits the whole die, and a router started in a fresh session routes every net again (record `final-eco`), so the route stage cannot be cut into resumable pieces without that cost.
 - The M8 mesh keeps openings that break the kit rules M8.S.6, M8.S.8 and M8.W.2, which sign-off does not judge (R5.13), and two cases that this floorplan does not reach could draw short pieces (R5.14, R5.15).
 - The header-cache SRAMs are clocked 96 to 108 ps ahead of their earliest read register, within the clock check's 150 ps; the address path's share of that lead is not yet judged (R5.2).
 - Hand-off views were last built and read back on route-f (`runs/views-route-f.rst`), a database that is not a hand-off; none were built from route-g.
@@ -86,8 +90,8 @@ It also uses Yosys (with `read_slang`), OpenROAD-flow-scripts in `$FLOW_HOME`, V
 
 - Tests (what CI runs): `bash .ci/run`
 - Front-end sign-off: `signoff run signoff/sundew_enc.toml --only lock,design,bench`
-- Flow: `make NUM_CORES=8` (synthesis to GDS, about 4 h on 8 threads in route-g and 9 to 10 h estimated on the present machine, up to 40 GB); `make place` and the other stage targets stop earlier; `build/` should be a link to a cache folder
-- Whole sign-off and the own checks: `make NUM_CORES=8 signoff` (views, `signoff run signoff/sundew_enc.toml`, then `make own-checks`); hand-off views alone: `make views`, read back by `make check-views`
+- Flow: `make NUM_CORES=12` (synthesis to GDS; on the present machine the route stage alone takes over 5 h on 12 threads in route-i (global routing 40 min, the router 3 h, the ECO with its router about 2 h), and the stages before it about 1 h; up to about 41 GB); `make place` and the other stage targets stop earlier; `build/` should be a link to a cache folder
+- Whole sign-off and the own checks: `make NUM_CORES=12 signoff` (views, `signoff run signoff/sundew_enc.toml`, then `make own-checks`); hand-off views alone: `make views`, read back by `make check-views`
 - Own checks: `make fourstate`, `make scan-shift`, `make check-clocks`, `make check-m7`, `make check-utilisation`, `make check-fail-once`
 
 ## Layout of the repository
