@@ -62,5 +62,36 @@ On the router's extracted wires before the ECO, setup at SS was -32.3 ps, hold -
 The ECO shortened the clk_axi chain from 19 to 17 buffers (+4.3 ps on estimated wires), buffered five ``scan_out`` ports that shared their net with chain flops, repaired 64 slew violations (71 buffers, 5 resized), sized the port buffers of ``mac_data[503]`` (347.4 to 281.8 ps) and ``mac_data[511]`` (335.0 to 270.6 ps) to BUFx4, repaired setup to +4.6 ps against its 15 ps margin (14 buffers, 61 cells resized of which 47 threshold swaps, 13 pin swaps; the worst endpoint stayed the address pin ``addr_in[0]`` of the same macro), and hold to +5.1 ps (103 buffers).
 It took the wires off 3,109 nets, and the global router off 627 more.
 
-The ECO's router then started over the whole die, as in route-g; at 80% of its first pass it held 9,843 violations after 40 min at 39.6 GB.
-This record is written while that router runs; what follows it has not been seen yet.
+The ECO's router then went over the whole die again, as in route-g, and ended clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time
+   * - 0
+     - 13,177
+     - 49.8 min
+   * - 1
+     - 1,003
+     - 44.8 min
+   * - 2 to 5
+     - 468, 25, 1, 0
+     - 13.4 min
+
+It took 1 h 48 min on 12 threads with a peak of 41.7 GB by the router's count, 5 GB under the machine's 47 GB; the session held 31.5 GB before it and 36.4 GB after it.
+The ECO's summary on the extracted wires of its routed result (``5_2_eco.rpt``)::
+
+    ECO after detailed routing (extracted), 0 router violations
+      clk_axi from clk at the slow corner: +42.5 ps before, +5.4 ps after, chain of 19 buffers now 17
+      cells: 201 added, 2 removed, 66 resized (43 of them threshold-voltage swaps in place), 0 moved, 807 reconnected; 5 port buffers; 3109 nets routed again, 627 more by the global router
+      slow setup: worst -32.3 ps, total -0.55 ns before; worst -19.0 ps, total -0.07 ns after
+      fast hold: worst -12.9 ps, total -0.11 ns before; worst -12.7 ps, total -0.01 ns after
+      setup endpoints failing: 66 before, 6 after
+      hold endpoints failing: 26 before, 1 after
+      slew pins failing: 26 before, 1 after
+
+The ECO's repair judged its changed nets on placement estimates and reached +4.6 ps, which the routed wires turned into -19.0 ps, a gap of 23.6 ps against 13.4 ps in route-f and above the 15 ps margin.
+Setup and hold are left to the final stage's threshold swaps; the endpoints were not yet read when this record was written.
+The route stage as a whole ran from 04:33 to 10:45 UTC, 6 h 12 min including global routing.
