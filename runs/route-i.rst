@@ -95,3 +95,18 @@ The ECO's summary on the extracted wires of its routed result (``5_2_eco.rpt``):
 The ECO's repair judged its changed nets on placement estimates and reached +4.6 ps, which the routed wires turned into -19.0 ps, a gap of 23.6 ps against 13.4 ps in route-f and above the 15 ps margin.
 Setup and hold are left to the final stage's threshold swaps; the endpoints were not yet read when this record was written.
 The route stage as a whole ran from 04:33 to 10:45 UTC, 6 h 12 min including global routing.
+
+Final stage and sign-off
+------------------------
+
+The final stage's threshold swaps kept 9 of 9 tried (5 faster for setup, 4 slower for hold; SLVT 1.7%).
+``make signoff`` then ran views, the whole sign-off and the own checks in the same clone; its verdict::
+
+    OPEN  electrical   11 of 13 items passed
+    OPEN  slack        33 of 36 items passed
+    OPEN  ir           1 of 2 items passed
+    OPEN  clocks       14 of 16 items passed
+    OPEN  record       12 of 15 items passed
+    SIGNOFF OPEN sundew_enc (not signed off): 24 passed; open: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check without a pending row passed, routing, DRC, LVS, equivalence, gatesim and power among them; the five open items fail only under their pending rows, and their failing items and figures were not read before this record was written (sign-off setup slack -19.0 ps).
