@@ -27,7 +27,7 @@ Since route-g, the two open layout faults that the ECO cannot reach have changes
 Run route-h (clean clone of commit 7c4ff6b, for the ECO after its fixes) was stopped in the router's second pass, because this machine runs the router at about half route-g's speed.
 Run route-i (`make NUM_CORES=12 signoff` in a clone of commit d445fa7, its stages before routing taken up to date from cts-next's work folder with the same inputs) is the first routed run with the port register step, the end stacks and the ECO's fixes.
 Its router ended at 0 violations after 3 h 0 min (peak 35.4 GB). On the router's extracted wires, before the ECO, setup read -32.3 ps, hold -12.9 ps and clk_axi +42.5 ps; the ECO in the route session brought them to +4.6 ps, +5.1 ps and +4.3 ps on its estimates and was routing its changes when this README was last written (record `runs/route-i.rst`).
-No sign-off check has judged route-i yet, so the port register step, the end stacks and the ECO's fixes are still unjudged by sign-off.
+Sign-off on route-i (after the final stage and views): 24 checks pass, routing, DRC, LVS, equivalence, gatesim and power among them; ir, slack (setup -19.0 ps), clocks, electrical and record stay open under their pending rows (record `runs/route-i.rst`).
 The final stage now ends with a timing repair that needs no router: a cell on a failing path moves to another threshold flavour in place, whose layout differs only in its implant layers (`flow/final_eco.tcl`, record `final-eco`, design review R5.22 to R5.26). It has run on the flow's small example design and on global routing estimates of the block, not yet on the block's extracted wires.
 
 Figures name their run: route-b (RTL freeze commit 0760e8e, flow of commit 919fef8), route-e (commit 146a3ef through routing, no ECO), route-f (clean clone, inputs of commit 452c37e, whole `make signoff`), route-g (clean clone, inputs of commit e097170; route stage stopped after the ECO's router, sign-off on the router's own database), route-h (clean clone of commit 7c4ff6b, stopped in the router), route-i (commit d445fa7 through the route stage with the stages before it from cts-next, commit 3ccb20f for the final stage), final-eco (trials of commit 3ccb20f), ir-grid (commit 393c9f2), grid-drc (commit 3d570ff), cts-skew and ir-stacks (the tree stage of route-h with each change, commit b93999e) and cts-next (commit 87bd79b with the IR script of commit 331925d, through global routing and the router's first pass). Records are in `runs/`.
