@@ -229,29 +229,26 @@ Each corrupted copy failed its run (``errors``, ``frag_lanes`` or ``tables``) wi
 Mutant survivors
 ----------------
 
-The sign-off tool's mutant check is run on the default draw and with ``--seed 2``.
-The survivors below are kept because, as far as we can tell, no port-level test of bench length can show them, for the reasons given.
+The sign-off tool's mutant check is run on the default draw (in CI) and with ``--seed 2``.
+The table lists the survivors of both draws on the present RTL: the default draw from the CI run on commit 452daa5, and ``--seed 2`` from a run on commit 477ff24 (``signoff run signoff/sundew_enc.toml --only mutants --seed 2``); the RTL is the same in both.
+Both runs pass the check (2 of 2 items), which allows some survivors; each survivor is kept for the reason given.
+Survivors of earlier RTL versions that are not drawn or are killed on the present RTL are not listed.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no port-level test sees it
-   * - ``enc_pipe_pkg.sv:111``, one group-generate term inverted in the adder that forms the fragment decision (default draw)
+   * - ``enc_pipe_pkg.sv:127``, one group-generate term inverted in the adder that forms the fragment decision (default draw, survivor 29)
      - The term is the generate of bits 9 to 12 at the second level of the 17-bit prefix adder that sums P - MTU and L - O. It reaches only the carry into bit 13, and only when no carry comes up from bits 0 to 8 through bits 9 to 12. Flipping bit 13 alone changes the decision only for a sum of 0 or 8,192, and because L - O is at most 128, both sums always carry out of bit 8 through bits 9 to 12. An exhaustive run of the adder function for L - O from 20 to 128 and sums within 300 of 0 and of 8,192 found no difference. The MTU edges send 189 packets at MTU - 1, MTU and MTU + 1 and do not kill it.
-   * - ``enc_pipe_pkg.sv:181``, ``packet_left <= room`` stuck at 0 in the next-fragment end test (default draw)
+   * - ``enc_pipe_pkg.sv:197``, ``packet_left <= room`` stuck at 0 in the next-fragment end test (default draw, survivor 8)
      - The term is used when a fragment's frame ends in its first beat. That frame is O + 20 + F bytes (IPv4) or O + 48 + F bytes (IPv6), so F is then at most the room of the next fragment's first beat, 64 - (O + 20) or 64 - (O + 48), and the other term of the OR is already true.
-   * - ``enc_frame_engine.sv:215``, the load condition of the held plan stuck at 1 (control)
-     - The register then loads in every cycle. While the engine sends a packet it loads its own output, so it holds, and at the pick of a start beat it loads the head plan as before. It differs only while a dropped packet is popped, and then no data of the engine is used.
-   * - ``enc_clock_gate.sv:13``, the reset term of the gates of the fine rotator stage and of one skid-queue entry (control)
+   * - ``enc_clock_gate.sv:13``, the reset term of the gates of the fine rotator stage and of one skid-queue entry's data (default draw, survivors 104 and 106, control)
      - These gates feed only data registers without reset, which are written before they are used. Without the reset term they are not clocked during reset, which no output shows.
-   * - ``enc_stats.sv:76``, bit 28 of one counter's increment stuck at 0 (``--seed 2``)
+   * - ``enc_stats.sv:85``, bit 28 of one counter's increment stuck at 0 (``--seed 2``, survivor 11)
      - It shows only after 2^28 frames on one subport. The counters are read-only and cleared only by ``rst_n``, so no run can start them near that value.
-   * - ``enc_skid_queue.sv:149``, plan bit 22 of one queue entry stuck at 1 (``--seed 2``, control)
-     - The bit is the header flag of the first output beat. Every frame starts with header bytes, so the flag is 1 whenever a frame is sent from the entry. A dropped packet sends nothing, and we did not check whether its flag changes any timing at the ports.
-
-One survivor of ``--seed 2`` is open: bit 4 stuck at 0 in one IP field byte at one lane (``enc_header_build.sv:307``).
-Every field byte is seen at every even lane, so it can be reached at the ports, but the runs have not yet put a value with bit 4 set on that byte at that lane.
+   * - ``enc_header_build.sv:301``, bit 4 stuck at 0 in one IP field byte at one lane (``--seed 2``, survivor 1)
+     - Open: every field byte is seen at every even lane, so it can be reached at the ports, but the runs have not yet put a value with bit 4 set on that byte at that lane. The bench needs a case that does; until then this survivor is a listed weakness.
 
 Running
 -------
