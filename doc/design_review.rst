@@ -127,7 +127,7 @@ The state column says what the covering run showed on the current RTL, or that i
      - The allowance is 25 to 35%.
        The first synthesis and placement give the real count, and ``SKID_DEPTH`` is set from it.
      - first synthesis and placement records in the run records
-     - counted: far above the allowance. In route-b hold repair alone added 17,207 buffers after the tree and 708 after global routing, almost all on scan links, and the cell count grew 23% from synthesis to routing
+     - passes in route-i: hold repair added 3,071 buffers after the tree, 526 after global routing and 103 in the route ECO (route-b: 17,207 and 708, almost all on scan links, before the chains were stitched by clock leaf), and the own utilisation check reads 106,248 cells at the floorplan and 116,228 in the final database, +9.4%
    * - R3.4
      - medium
      - A macro clock pin is 25 fF, about 51 flop clock pins.
@@ -135,13 +135,13 @@ The state column says what the covering run showed on the current RTL, or that i
      - Each macro clock pin gets its own leaf buffer sized for it, from the parent of the registers at the channel mouth.
        Clock slew is checked before timing repair.
      - sign-off clocks check, clock tree stage record
-     - built in route-b: each SRAM clock pin has its own BUFx4 leaf on the parent of its read registers, and the worst register clock slew before repair was 64 ps. On the routed database the header-cache SRAMs are clocked about 92 ps and the tunnel-table regfiles 34 to 38 ps ahead of the mean of their read registers (own clock check), which the read paths use; the plan's rule that they are not clocked ahead of the flops is not met
+     - partly shown in route-i: each SRAM clock pin has its own BUFx4 leaf, and the own clock check holds each macro to the designed lead of ``doc/plan.rst`` (header cache 72.6 to 103.6 ps against 150 ps, tunnel table 12.7 to 20.3 ps against 80 ps, 18 of 18 items), with SRAM input setup and hold passing in sign-off's slack check. Sign-off's clock slew item covers the 24,307 register clock pins only, and the macro clock pins' slew at TT has not been read against 60 ps; the tree stage of rel7 puts them at 64.8 ps at SS on estimated wires
    * - R3.5
      - low
      - The east-most 256x128 and the regfile column have M4 obstructions to the die edge, so M4 pins beside them would short.
      - Only M6 is used for pins beside the macros, and M4 and M6 elsewhere on the west and east edges.
      - CI floorplan check (pin sides and layers), sign-off routing check (shorts)
-     - passes the floorplan check; the routed database of route-b still has the router's shorts, so the routing check does not pass yet
+     - passes in route-i: the floorplan check holds the pin sides and layers, and sign-off's routing and drc checks pass with no shorts
    * - R4.1
      - high
      - Four subports of full-rate one-beat packets whose header and data fit one output beat.
@@ -156,7 +156,7 @@ The state column says what the covering run showed on the current RTL, or that i
        With 20 ps of pin skew, a crossing that passes hold with 15 ps of slack in the block fails in the chip.
      - The integration notes limit the skew between the two clock pins (20 ps), and the block's SDC adds that limit to the inter-clock setup and hold uncertainty in both directions.
      - sign-off timing (setup and hold in both modes at every corner)
-     - in the SDC; sign-off timing ran in route-b, where clk_axi arrives about 150 ps after clk on the routed database (own clock check), so the crossings are not yet balanced
+     - passes in route-i: the inter-clock uncertainty is in the SDC, clk_axi arrives +5.4 ps from clk on the routed database (own clock check, at most 20 ps; route-b read about 150 ps), and sign-off's slack check passes setup and hold in both modes at every corner
    * - R4.3
      - high
      - A lookup of tunnel t reads its counter in cycle 1, an AXI write to TUNNEL[t].COUNTER lands in cycle 2, and the lookup's write-back of the old value plus one follows in cycle 3.
@@ -194,7 +194,7 @@ The state column says what the covering run showed on the current RTL, or that i
      - The header-cache lead is set from both slacks on the routed and repaired database, by hanging each SRAM leaf at the read registers' level or by adding delay at it, and the plan states the figure with its reason.
        The clock check prints each macro's worst setup slack into its inputs and out of its read data beside the lead, so that a lead paid for by the address path shows.
      - own clock check, sign-off timing (setup at SS into ``addr_in``)
-     - open
+     - open. In route-i the header-cache lead is 72.6 to 103.6 ps (own clock check) and was not set from both slacks. The address pins of ``g_bank[1].g_column[3]`` were the worst setup endpoints at -19.0 ps before the final stage's ECO, and sign-off's setup passed at +3.8 ps after it
    * - R5.3
      - medium
      - The ECO balances ``clk_axi`` between ``global_route -start_incremental`` and ``-end_incremental`` and before ``est::set_parasitics_src placement``.
@@ -218,7 +218,7 @@ The state column says what the covering run showed on the current RTL, or that i
      - Segments with one stack get a second one, and the VSS rails get a stack nearer their west end.
        The next routed database gets the sign-off IR run with the power workload, and its record gives the largest current in a single cut against a limit that the plan states.
      - sign-off power and ir checks, run record of the next routed run
-     - open. Sign-off IR on route-b failed both rails (VDD 9.66%, VSS 11.0%), mostly from the 0.06 um M8 straps rather than the stacks. The M8 mesh (record ir-grid) brought the own analysis to 2.32% and 1.69%, with the worst points left at west clock buffers. No sign-off IR run and no current-density figure on the single cuts yet
+     - open. Sign-off IR on route-i reads VSS 3.52% and VDD 2.96%, with the worst points at the die's west edge where the rails hang on one stack at their east end (record ir-edge, fixed in the floorplan by the edge straps and not yet judged on a routed run). No current-density figure on the single cuts has been judged, because the kit states no via current limit
    * - R5.5
      - medium
      - ``ECO_SKIP_DETAILED_ROUTE`` and the other ``ECO_*`` settings are read from the environment, and the stage hash covers only the command line and the input files.
@@ -278,7 +278,7 @@ The state column says what the covering run showed on the current RTL, or that i
      - The next route run records the memory after the router's last pass, after extraction, after the SPEF reads and at the peak of the ECO's router, with the number of nets the second call routed.
        The ECO's router gets a thread count of its own that this record shows to fit.
      - run record of the next route run
-     - open
+     - partly done. Route-i's route stage recorded 28.4 GB resident (34.6 GB peak) after the router's last pass, 30.0 GB after extraction and the SPEF reads, and 40.7 GB at the peak of the ECO's router, which routed 3,109 changed nets and 627 more from the global router in 1 h 48 min on 12 threads. The ECO's router still runs on the route's thread count and works over the whole die, and the ECO is still part of the route stage
    * - R5.11
      - low
      - The eco stage and its command-line settings are gone, so ``ECO_CLOCK_GAP``, ``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN`` and the other ECO settings are again read from the environment and are not part of the route stage's stamp.

@@ -692,16 +692,19 @@ A macro clocked later than its read registers passes the check, because that cos
 
    * - macro
      - lead in run route-b (extracted)
+     - lead in run route-i (extracted)
      - limit in the clock check
    * - ``fakeram_256x128`` (header cache)
      - 98.7 to 114.0 ps
+     - 72.6 to 103.6 ps
      - 150 ps
    * - ``fakeregfile_128x64`` (tunnel table)
      - 16.3 to 22.0 ps
+     - 12.7 to 20.3 ps
      - 80 ps
 
 Run route-b was judged against an earlier rule that no macro may be clocked ahead of its read registers, so its 12 SRAM items failed.
-The check has not been run with these limits on a routed database yet.
+In run route-i every macro passes these limits, and sign-off's slack check passes setup and hold into the SRAM inputs.
 
 ``clk_axi``
 ~~~~~~~~~~~
@@ -711,6 +714,7 @@ The balance is judged on the routed database with extracted parasitics.
 After the tree the flow puts a chain of buffers at the ``clk_axi`` root that makes up the difference on wires estimated from placement, but that estimate does not hold after routing.
 In run route-b the post-tree balance read 6.3 ps on estimated wires, where the routed database gave 151.9 ps.
 The final balance must therefore be made after routing, on extracted wires.
+The route stage's ECO does this (``flow/eco.tcl``). In run route-i it shortened the chain from 19 to 17 buffers and took the gap from +42.5 to +5.4 ps on extracted wires, which the own clock check read again on the final database.
 
 Clock gating
 ------------
