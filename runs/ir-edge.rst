@@ -177,10 +177,37 @@ The new shapes overlap 130 routed signal shapes on 85 nets (M3 88, M4 28, M5 5, 
 In the west strip they are 81 shapes on 61 nets, among them the input register's clock nets and ``in_data`` nets, and at the east 49 shapes on 24 nets, most of them ``mac_data`` port nets.
 The west strip is where the routes from the ``tm_*`` pins come in on M4 and M6, so pin access there needs the router's judgement.
 
+Sign-off's IR check on the new grid
+-----------------------------------
+
+Sign-off's own IR check was then run on the regridded copy of route-i's final database (the same file as the "after" column above), from a clone at commit 79e1b87 with ``signoff run signoff/sundew_enc.toml --only ir -D work=FOLDER --out FOLDER/signoff``, where the folder held the copy as ``6_final.odb`` beside route-i's netlist, GDS and SDC.
+The check reran the bench's activity and power (49.9 mW, as in route-i's sign-off) and took 1,001 s::
+
+    pass drop/VSS 2.0436 % (at most 3), 14.3 mV at output1205 (295.677, 86.94)
+    pass drop/VDD 2.2854 % (at most 3), 16 mV at sram_clock_leaf_11 (24.705, 33.75)
+    fail pending/* nothing fails under the pending row sundew_enc:ir: remove the row
+
+.. list-table:: Sign-off's static drop at 49.9 mW
+   :header-rows: 1
+
+   * - net
+     - route-i's grid
+     - new grid, same placement and routes
+   * - VSS
+     - 24.6 mV (3.52%) at ``clkload639``, west edge
+     - 14.3 mV (2.04%) at ``output1205``, east edge
+   * - VDD
+     - 20.7 mV (2.96%) at ``clkbuf_leaf_1_u_input_reg/gclk``, west edge
+     - 16.0 mV (2.29%) at ``sram_clock_leaf_11``, west of the lower SRAM row
+
+Both nets pass with the grid change alone.
+The worst VSS point moved to the east edge, where VSS has no edge strap (14.3 mV, as the 14.3 mV read there before), and VDD's worst point is now an SRAM clock leaf buffer in its channel.
+The pending row's failure is the tool's report that nothing failed under the row; the row stays until a routed run with the change is judged.
+
 Not checked
 -----------
 
-- Sign-off's IR check did not run on the new grid. It reruns the bench's activity and power, and was not started beside the sign-off run of the final stage. Our analysis reads about half of sign-off's figure at the west edge, so sign-off's figure after the change is not known.
+- Sign-off's IR check ran on the new grid with route-i's placement and routes only (section above). A placement and routing with the grid has not been judged yet.
 - No placement, routing or DRC ran with the change. The narrow M9 straps, the 1.0 um M8 landings at the east and the new mesh openings have not been through the kit's deck, and the routes above were not redone.
 - The east strap's 1.2 um is set by what pdngen accepted in a trial, not by a rule.
 - Sign-off's split is derived from its current and voltage files with the kit's via resistances, and sign-off uses resistances of its own.
