@@ -24,7 +24,8 @@ The traffic-manager driver has two modes.
 In the scripted mode one list of beats and idle cycles is offered in order, and a beat stays on the bus until its subport is ready, which gives exact spacing for the follower and reset cases.
 In the free mode every subport whose ready is high competes for the bus in round robin, with optional idle cycles and offers to subports whose ready is low.
 Bytes outside ``tm_nbytes``, and ``tm_tunnel`` and ``tm_len`` on beats that are not start beats, are random, and so is every TM input while ``tm_valid`` is low.
-Stimulus comes from the bench's own generator seeded by ``+seed``, so a run repeats exactly under any simulator seed.
+Stimulus comes from the bench's own generator seeded by ``+seed``.
+A run does not repeat exactly under every simulator seed, though: with ``+verilator+rand+reset+1``, as the mutant check runs it, ``frag_lanes`` sends 842 packets instead of 845 (three fewer MTU-edge packets), so some stimulus still depends on the simulator's random start values. We have not yet found which start value it is.
 
 Checks
 ~~~~~~
@@ -68,7 +69,7 @@ Runs
 
 Every run is one entry of the bench's plusargs, run from the project root with ``+period_ns`` added by the sign-off tool.
 The clocks follow ``+period_ns`` (``clk_axi`` at twice the period, its edges on ``clk`` edges).
-Each run is between 900 and 17,500 cycles, and all ten together take about 2.5 s in Verilator on the RTL, well inside the 40 s that gate-level and mutant runs allow for.
+Each run is between 900 and 23,000 cycles, and all ten together take about 5 s in Verilator on the RTL, well inside the 40 s that gate-level and mutant runs allow for.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +124,9 @@ Three IPv4 templates serve all 44 offsets, and six IPv6 templates serve them for
 Offsets that share a template lie at most 32 apart, so byte O + 40 of one offset never falls into the zeroed fields of another (O + 2 to O + 7 for IPv4, the payload length for IPv6).
 An IPv6 template takes only every second offset, so that byte O + 6, the next header that IPv6 fragments carry to O + 40, keeps a random value and is not zeroed by the payload length of the offset 2 above.
 The bench makes byte O + 40 nonzero and different from byte O + 6.
+
+The short packets leave the high byte of the outer IP length at 0 or 1, so IPv4 and IPv6 without fragmenting also get a fourth packet, 4,096 bytes longer than the first, which the sweep's MTU of 9,000 still sends whole.
+Its total length (IPv4) or payload length (IPv6) has bit 12 set, so bit 4 of the high byte is seen at 1 on every even lane of the beat.
 
 The MTU edges send packets whose outer IP length is MTU - 1, MTU and MTU + 1.
 The IP header starts at byte 0 and L takes sixteen values (20, 23, 24, 32, 36, 48, 56, 64, 72, 96, 110 and 128 for IPv4, 40, 64, 96 and 128 for IPv6), so L - O includes every power of two that a legal profile allows.
@@ -230,9 +234,12 @@ Mutant survivors
 ----------------
 
 The sign-off tool's mutant check is run on the default draw (in CI) and with ``--seed 2``.
-The table lists the survivors of both draws on the present RTL: the default draw from the CI run on commit 452daa5, and ``--seed 2`` from a run on commit 477ff24 (``signoff run signoff/sundew_enc.toml --only mutants --seed 2``); the RTL is the same in both.
-Both runs pass the check (2 of 2 items), which allows some survivors; each survivor is kept for the reason given.
-Survivors of earlier RTL versions that are not drawn or are killed on the present RTL are not listed.
+The table lists the survivors of both draws on the present RTL and bench, from ``signoff run signoff/sundew_enc.toml --only coverage,mutants`` (default draw) and ``--only mutants --seed 2``.
+The default draw catches 28 of 30 mutants over all modules and 18 of 20 in control logic, with one more of each proved equivalent.
+``--seed 2`` catches 29 of 30 and 20 of 20, with one control mutant set aside by the tool's rule for RAM idle pins and scan mode.
+Both runs pass the check (2 of 2 items), which allows some survivors, and each survivor is kept for the reason given.
+Survivors of earlier RTL versions or benches that are not drawn or are caught now are not listed.
+One of them was ``--seed 2``'s bit 4 of an IP length byte at lane 34 stuck at 0 in the header builder (``enc_header_build.sv:301``), which the long packets of the offset sweep now catch in ``frag_lanes``.
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +254,6 @@ Survivors of earlier RTL versions that are not drawn or are killed on the presen
      - These gates feed only data registers without reset, which are written before they are used. Without the reset term they are not clocked during reset, which no output shows.
    * - ``enc_stats.sv:85``, bit 28 of one counter's increment stuck at 0 (``--seed 2``, survivor 11)
      - It shows only after 2^28 frames on one subport. The counters are read-only and cleared only by ``rst_n``, so no run can start them near that value.
-   * - ``enc_header_build.sv:301``, bit 4 stuck at 0 in one IP field byte at one lane (``--seed 2``, survivor 1)
-     - Open: every field byte is seen at every even lane, so it can be reached at the ports, but the runs have not yet put a value with bit 4 set on that byte at that lane. The bench needs a case that does; until then this survivor is a listed weakness.
 
 Running
 -------

@@ -2431,6 +2431,10 @@ module sundew_enc_tb;
                  config_word(mtu, ipv6 ? 20 + 2 * (offset / 34) + (offset / 2) % 2 : 240 + offset / 34, slots, 1, fragment));
         for (int n = 0; n < 3; n++)
           void'(send_packet(slots % 4, 300 + slots, size + 8 * n, 1'b0));
+
+        // A packet 4,096 bytes longer sets bit 12 of the outer length, which the short ones never reach
+        if (!fragment)
+          void'(send_packet(slots % 4, 300 + slots, size + 4096, 1'b0));
         slots++;
         if (slots == 16) begin
           run_until_idle(3000);
