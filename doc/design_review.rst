@@ -135,7 +135,7 @@ The state column says what the covering run showed on the current RTL, or that i
      - Each macro clock pin gets its own leaf buffer sized for it, from the parent of the registers at the channel mouth.
        Clock slew is checked before timing repair.
      - sign-off clocks check, clock tree stage record
-     - partly shown in route-i: each SRAM clock pin has its own BUFx4 leaf, and the own clock check holds each macro to the designed lead of ``doc/plan.rst`` (header cache 72.6 to 103.6 ps against 150 ps, tunnel table 12.7 to 20.3 ps against 80 ps, 18 of 18 items), with SRAM input setup and hold passing in sign-off's slack check. Sign-off's clock slew item covers the 24,307 register clock pins only, and the macro clock pins' slew at TT has not been read against 60 ps; the tree stage of rel7 puts them at 64.8 ps at SS on estimated wires
+     - passes in route-i: each SRAM clock pin has its own BUFx4 leaf, and the own clock check holds each macro to the designed lead of ``doc/plan.rst`` (header cache 72.6 to 103.6 ps against 150 ps, tunnel table 12.7 to 20.3 ps against 80 ps, 18 of 18 items), with SRAM input setup and hold passing in sign-off's slack check. Sign-off's clock slew item covers the 24,307 register clock pins only. An OpenSTA session on route-i's final database with sign-off's TT Liberty, SPEF and func SDC (propagated clocks) reads the 20 macro clock pins at 41.7 to 50.8 ps against 60 ps, the worst on ``g_bank[1].g_column[3]``; the tree stage of rel7 puts them at up to 64.8 ps at SS on estimated wires
    * - R3.5
      - low
      - The east-most 256x128 and the regfile column have M4 obstructions to the die edge, so M4 pins beside them would short.
