@@ -24,8 +24,10 @@ The traffic-manager driver has two modes.
 In the scripted mode one list of beats and idle cycles is offered in order, and a beat stays on the bus until its subport is ready, which gives exact spacing for the follower and reset cases.
 In the free mode every subport whose ready is high competes for the bus in round robin, with optional idle cycles and offers to subports whose ready is low.
 Bytes outside ``tm_nbytes``, and ``tm_tunnel`` and ``tm_len`` on beats that are not start beats, are random, and so is every TM input while ``tm_valid`` is low.
-Stimulus comes from the bench's own generator seeded by ``+seed``.
-A run does not repeat exactly under every simulator seed, though: with ``+verilator+rand+reset+1``, as the mutant check runs it, ``frag_lanes`` sends 842 packets instead of 845 (three fewer MTU-edge packets), so some stimulus still depends on the simulator's random start values. We have not yet found which start value it is.
+Stimulus comes from the bench's own generator seeded by ``+seed``, so a run repeats exactly whatever start values the simulator gives its variables.
+All ten runs give the same packet and cycle counts with ``+verilator+rand+reset`` at 0, at 1 (as the mutant check runs them) and at 2.
+Note that the clocks get their low start value in the declaration.
+An assignment at time 0 would be a falling edge whenever the simulator starts ``clk`` at 1 or X, and the driver would then draw one more idle beat from the generator and shift all later stimulus.
 
 Checks
 ~~~~~~
@@ -247,7 +249,7 @@ One of them was ``--seed 2``'s bit 4 of an IP length byte at lane 34 stuck at 0 
    * - mutant
      - why no port-level test sees it
    * - ``enc_pipe_pkg.sv:127``, one group-generate term inverted in the adder that forms the fragment decision (default draw, survivor 29)
-     - The term is the generate of bits 9 to 12 at the second level of the 17-bit prefix adder that sums P - MTU and L - O. It reaches only the carry into bit 13, and only when no carry comes up from bits 0 to 8 through bits 9 to 12. Flipping bit 13 alone changes the decision only for a sum of 0 or 8,192, and because L - O is at most 128, both sums always carry out of bit 8 through bits 9 to 12. An exhaustive run of the adder function for L - O from 20 to 128 and sums within 300 of 0 and of 8,192 found no difference. The MTU edges send 189 packets at MTU - 1, MTU and MTU + 1 and do not kill it.
+     - The term is the generate of bits 9 to 12 at the second level of the 17-bit prefix adder that sums P - MTU and L - O. It reaches only the carry into bit 13, and only when no carry comes up from bits 0 to 8 through bits 9 to 12. Flipping bit 13 alone changes the decision only for a sum of 0 or 8,192, and because L - O is at most 128, both sums always carry out of bit 8 through bits 9 to 12. An exhaustive run of the adder function for L - O from 20 to 128 and sums within 300 of 0 and of 8,192 found no difference. The MTU edges send 192 packets at MTU - 1, MTU and MTU + 1, and by the argument above none of them can kill it.
    * - ``enc_pipe_pkg.sv:197``, ``packet_left <= room`` stuck at 0 in the next-fragment end test (default draw, survivor 8)
      - The term is used when a fragment's frame ends in its first beat. That frame is O + 20 + F bytes (IPv4) or O + 48 + F bytes (IPv6), so F is then at most the room of the next fragment's first beat, 64 - (O + 20) or 64 - (O + 48), and the other term of the OR is already true.
    * - ``enc_clock_gate.sv:13``, the reset term of the gates of the fine rotator stage and of one skid-queue entry's data (default draw, survivors 104 and 106, control)

@@ -37,8 +37,11 @@ module sundew_enc_tb;
   localparam int THROUGHPUT_GOAL_PERCENT = 100;
 
   // Ports
-  logic clk;
-  logic clk_axi;
+  // The clocks start low at their declaration and not in an initial block. An assignment at
+  // time 0 is a negedge whenever clk starts at 1 or X, and the driver would then draw one idle
+  // beat more from the generator, so the stimulus would follow the simulator's start values.
+  logic clk = 1'b0;
+  logic clk_axi = 1'b0;
   logic rst_n;
   logic rst_axi_n;
 
@@ -218,8 +221,6 @@ module sundew_enc_tb;
 
   // Both clocks change in one process, so clk_axi edges coincide with clk edges
   initial begin
-    clk = 1'b0;
-    clk_axi = 1'b0;
     wait (clock_on);
     forever begin
       #(period_ns / 2.0);
