@@ -73,9 +73,9 @@ The locked size setting `cells = 98000`, twice the estimate, is met with the che
 - The edge straps and their 683 stacks have not seen routing or the kit's deck; 130 of route-i's routed signal shapes lie where they go, most of them `tm_*` and `mac_data` routes at the die edges.
 - 306 SRAM channel rail ends stay without a stack of their own; the M8 mesh keeps openings that break the kit rules M8.S.6, M8.S.8 and M8.W.2, which sign-off does not judge (R5.13), and two cases that this floorplan does not reach could draw short pieces (R5.14, R5.15).
 - The port register step after the tree reads each register's arrival through procedures of sign-off's SDC library that are not its documented interface, so a new version of that library can stop the tree stage.
-- CI (`bash .ci/run`) takes about 40 min on the present machine, against about 20 min on the earlier one; most of it is synthesis and global placement.
+- CI (`bash .ci/run`) took 34 to 43 min on this kind of machine, against about 20 min asked for; placement alone is about 26 min of it (global placement 15.5 min, whose routability loop runs all 11 of its iterations without reaching its target). CI now runs the RTL-only steps beside the flow, the checks on the placed database side by side and the flow on every core; a trial beside a routing run took 37.6 min, so its unloaded time is not measured yet.
 - Hand-off views were built from route-i and read back (`runs/views-route-i.rst`); route-i is not signed off, so they are not a release.
-- Mutant survivors that no port-level test sees are explained in `doc/verification.rst`.
+- Mutant survivors that no port-level test sees are explained in `doc/verification.rst` (default draw 28 of 30 and 18 of 20 in control logic caught; `--seed 2` 29 of 30 and 20 of 20 after the bench's long packets in the offset sweep).
 
 ## Tools
 
