@@ -236,7 +236,7 @@ Mutant survivors
 ----------------
 
 The sign-off tool's mutant check is run on the default draw (in CI) and with ``--seed 2``.
-The table lists the survivors of both draws on the present RTL and bench, from ``signoff run signoff/sundew_enc.toml --only coverage,mutants`` (default draw) and ``--only mutants --seed 2``.
+The table lists the survivors of both draws on the present RTL and bench (commit ff443eb), from ``signoff run signoff/sundew_enc.toml --only coverage,mutants`` (default draw) and ``--only mutants --seed 2``.
 The default draw catches 28 of 30 mutants over all modules and 18 of 20 in control logic, with one more of each proved equivalent.
 ``--seed 2`` catches 29 of 30 and 20 of 20, with one control mutant set aside by the tool's rule for RAM idle pins and scan mode.
 Both runs pass the check (2 of 2 items), which allows some survivors, and each survivor is kept for the reason given.
