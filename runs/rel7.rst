@@ -1,0 +1,68 @@
+rel7: edge straps and clock net split, routed
+=============================================
+
+Run rel7 is the flow of commit c95a8f6 on a clean clone: the edge straps of record ``ir-edge`` in the floorplan and the clock net split of record ``cts-leaves`` in the tree stage.
+The clone was later moved forward to main's newer commits, which change only documents, CI and the testbench, so no stage input changed and no stage ran again.
+Every stage runs on 12 threads (``make NUM_CORES=12 signoff``), with the route stage started at 21:41 UTC.
+
+Global routing
+--------------
+
+Global routing ended with no overflow on any layer in 25 min 1 s (4.1 GB peak), against route-i's 39 min 36 s::
+
+    M2             1153427        427281           37.04%             0 /  0 /  0
+    M3             1692003        566355           33.47%             0 /  0 /  0
+    M4             1268071        444391           35.04%             0 /  0 /  0
+    M5             1696663        232518           13.70%             0 /  0 /  0
+    M6             1430075        321696           22.50%             0 /  0 /  0
+    M7             1062176         27683            2.61%             0 /  0 /  0
+    Total          8302415       2019924           24.33%             0 /  0 /  0
+
+The edge straps take about 0.4% of the M2 to M4 resources (M2 1,153,427 against route-i's 1,153,814), and no tile overflows at the die's west or east edge.
+The repair after global routing met the 20 ps setup margin on all 394 endpoints it found and added 93 hold buffers (route-i 526).
+
+Detailed routing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time
+     - peak memory
+   * - 0
+     - 50,549
+     - 52 min
+     - 31.6 GB
+   * - 1
+     - 8,528
+     - 1 h 10 min
+     - 35.6 GB
+   * - 2
+     - 6,077
+     - 47 min
+     - 35.6 GB
+   * - 3
+     - 340
+     - 23 min
+     - 35.6 GB
+   * - 4 to 7
+     - 15, 1, 1, 0
+     - 8 min
+     - 35.6 GB
+
+The router ended with no violation after 3 h 20 min (route-i: 3 h 0 min, 49,834 after pass 0).
+The session held 28.3 GB after the router's last pass and 29.3 GB after extraction and the SPEF reads.
+
+Route-stage ECO
+---------------
+
+On the extracted wires before the ECO, setup read -34.0 ps and hold -13.0 ps, and clk_axi arrived +46.3 ps after clk at the slow corner.
+The ECO shortened the clk_axi chain from 19 to 17 buffers (+6.7 ps on estimated wires), repaired 49 slew violations (59 buffers, 3 resized), sized the port buffers of ``mac_data[500]`` (355.6 to 276.0 ps) and ``mac_nbytes[3]`` (320.3 to 280.9 ps), repaired setup to +25.3 ps against its 25 ps margin (4 buffers, 59 cells resized of which 54 threshold swaps, 1 pin swap) and hold to +5.0 ps (35 buffers).
+Wires were removed from 2,175 nets and the incremental global routing took 995 more (route-i 3,109 and 627).
+
+Not yet run
+-----------
+
+The ECO's detailed routing, the final stage, the hand-off views and sign-off had not ended when this record was written.
