@@ -18,7 +18,7 @@ Global routing ended with no overflow on any layer in 25 min 1 s (4.1 GB peak), 
     M7             1062176         27683            2.61%             0 /  0 /  0
     Total          8302415       2019924           24.33%             0 /  0 /  0
 
-The edge straps take about 0.4% of the M2 to M4 resources (M2 1,153,427 against route-i's 1,153,814), and no tile overflows at the die's west or east edge.
+The edge straps take about 0.05% of the M2 to M4 resources (M2 1,153,427 against route-i's 1,153,814).
 The repair after global routing met the 20 ps setup margin on all 394 endpoints it found and added 93 hold buffers (route-i 526).
 
 Detailed routing
@@ -59,7 +59,7 @@ Route-stage ECO
 ---------------
 
 On the extracted wires before the ECO, setup read -34.0 ps and hold -13.0 ps, and clk_axi arrived +46.3 ps after clk at the slow corner.
-The ECO shortened the clk_axi chain from 19 to 17 buffers (+6.7 ps on estimated wires), repaired 49 slew violations (59 buffers, 3 resized), sized the port buffers of ``mac_data[500]`` (355.6 to 276.0 ps) and ``mac_nbytes[3]`` (320.3 to 280.9 ps), repaired setup to +25.3 ps against its 25 ps margin (4 buffers, 59 cells resized of which 54 threshold swaps, 1 pin swap) and hold to +5.0 ps (35 buffers).
+The ECO shortened the clk_axi chain by two buffers to 17 (+6.7 ps on estimated wires), repaired 49 slew violations (59 buffers, 3 resized), sized the port buffers of ``mac_data[500]`` (355.6 to 276.0 ps) and ``mac_nbytes[3]`` (320.3 to 280.9 ps), repaired setup to +25.3 ps against its 25 ps margin (4 buffers, 59 cells resized of which 54 threshold swaps, 1 pin swap) and hold to +5.0 ps (35 buffers).
 Wires were removed from 2,175 nets and the incremental global routing took 995 more (route-i 3,109 and 627).
 
 Not yet run
