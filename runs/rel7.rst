@@ -62,7 +62,23 @@ On the extracted wires before the ECO, setup read -34.0 ps and hold -13.0 ps, an
 The ECO shortened the clk_axi chain by two buffers to 17 (+6.7 ps on estimated wires), repaired 49 slew violations (59 buffers, 3 resized), sized the port buffers of ``mac_data[500]`` (355.6 to 276.0 ps) and ``mac_nbytes[3]`` (320.3 to 280.9 ps), repaired setup to +25.3 ps against its 25 ps margin (4 buffers, 59 cells resized of which 54 threshold swaps, 1 pin swap) and hold to +5.0 ps (35 buffers).
 Wires were removed from 2,175 nets and the incremental global routing took 995 more (route-i 3,109 and 627).
 
+The ECO's router ended with no violation (12,034 after its first pass, 961 after its second) and the route stage took 6 h 25 min in all.
+On the extracted wires after it, the ECO's summary reads::
+
+    ECO after detailed routing (extracted), 0 router violations
+      clk_axi from clk at the slow corner: +46.3 ps before, +8.9 ps after, chain of 19 buffers now 17
+      cells: 148 added, 2 removed, 63 resized (52 of them threshold-voltage swaps in place), 0 moved, 610 reconnected; 5 port buffers; 2175 nets routed again, 995 more by the global router
+      slow setup: worst -34.0 ps, total -0.23 ns before; worst -12.0 ps, total -0.01 ns after
+      slow hold: worst -3.6 ps, total -0.00 ns before; worst 10.3 ps, total 0.00 ns after
+      fast hold: worst -13.0 ps, total -0.07 ns before; worst 0.6 ps, total 0.00 ns after
+      setup endpoints failing: 28 before, 1 after
+      slew pins failing: 122 before, 6 after
+
+Routing took the worst setup endpoint 37.3 ps below the ECO's estimate (+25.3 to -12.0 ps), more than the 25 ps margin and route-i's 23.6 ps.
+The six slew pins are inputs of ``u_merge`` cells, 0.2 to 1.8 ps over 320 ps at SS.
+Both are left to the final stage's threshold-swap ECO.
+
 Not yet run
 -----------
 
-The ECO's detailed routing, the final stage, the hand-off views and sign-off had not ended when this record was written.
+The final stage, the hand-off views and sign-off had not ended when this record was written.
