@@ -78,7 +78,23 @@ Routing took the worst setup endpoint 37.3 ps below the ECO's estimate (+25.3 to
 The six slew pins are inputs of ``u_merge`` cells, 0.2 to 1.8 ps over 320 ps at SS.
 Both are left to the final stage's threshold-swap ECO.
 
+Final stage
+-----------
+
+The final stage's threshold-swap ECO (14 min) closed both::
+
+    Final ECO, after: 12 cells on another threshold (13 swaps kept, 3 for setup, 1 for hold, 9 for slew, of 13 tried); SLVT 1.6% of the cells
+      slow setup: worst 6.9 ps, total 0.00 ns
+      slow hold: worst 10.3 ps, total 0.00 ns
+      fast setup: worst 219.6 ps, total 0.00 ns
+      fast hold: worst 3.4 ps, total 0.00 ns
+      setup endpoints failing 0, hold endpoints failing 0
+      slew pins over the limit 6 before, 0 after; capacitance pins 0 before, 0 after
+
+Its clock slew round found one candidate and kept no swap.
+These are the flow's figures on its own extraction and SDC, not sign-off's.
+
 Not yet run
 -----------
 
-The final stage, the hand-off views and sign-off had not ended when this record was written.
+Sign-off was started on the final database at 04:27 UTC, directly after the final stage and ahead of the hand-off views, and had not ended when this record was written.
