@@ -97,4 +97,13 @@ These are the flow's figures on its own extraction and SDC, not sign-off's.
 Not yet run
 -----------
 
-Sign-off was started on the final database at 04:27 UTC, directly after the final stage and ahead of the hand-off views, and had not ended when this record was written.
+Sign-off was started on the final database at 04:27 UTC (clone at commit ff443eb), directly after the final stage and ahead of the hand-off views, and had not ended when this record was written.
+By 04:43 these checks had passed: lock, size, placement, design, structure, grid, crossings, bench, equiv (6 of 6), coverage, lvs (7 of 7), macros, mutants, gatesim (20 of 20), electrical (13 of 13) and parasitics.
+Slack, clocks, ir, drc, routing, power and the SDC checks had not reported yet.
+
+The own clock check on the final database passed 18 of 18::
+
+    pass: clk: 24217 register clock pins, mean insertion 447.0 ps, spread 93.4 ps (394.3 to 487.8)
+    pass: clk_axi mean insertion 455.8 ps against clk 447.0 ps, +8.9 ps (at most 20)
+
+The header-cache macros lead their earliest read register by 84.0 to 116.5 ps (at most 150) and the tunnel-table regfiles by 9.5 to 16.1 ps (at most 80).
