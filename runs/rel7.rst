@@ -99,7 +99,9 @@ Not yet run
 
 Sign-off was started on the final database at 04:27 UTC (clone at commit ff443eb), directly after the final stage and ahead of the hand-off views, and had not ended when this record was written.
 By 04:43 these checks had passed: lock, size, placement, design, structure, grid, crossings, bench, equiv (6 of 6), coverage, lvs (7 of 7), macros, mutants, gatesim (20 of 20), electrical (13 of 13) and parasitics.
-Slack, clocks, ir, drc, routing, power and the SDC checks had not reported yet.
+By 04:55 slack (36 of 36), corners, power (49.8 mW), rtl, drc (3 of 3) and ir had also reported.
+The ir check's two drop items pass, VSS 2.03% (14.2 mV) and VDD 2.29% (16.0 mV) against 3%; its third item fails only because the clone's pending row for ir has nothing failing under it, and that row is now removed.
+Clocks, routing and the SDC checks had not reported when this record was written.
 
 The own clock check on the final database passed 18 of 18::
 
