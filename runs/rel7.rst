@@ -101,7 +101,7 @@ Sign-off was started on the final database at 04:27 UTC (clone at commit ff443eb
 By 04:43 these checks had passed: lock, size, placement, design, structure, grid, crossings, bench, equiv (6 of 6), coverage, lvs (7 of 7), macros, mutants, gatesim (20 of 20), electrical (13 of 13) and parasitics.
 By 04:55 slack (36 of 36), corners, power (49.8 mW), rtl, drc (3 of 3) and ir had also reported.
 The ir check's two drop items pass, VSS 2.03% (14.2 mV) and VDD 2.29% (16.0 mV) against 3%; its third item fails only because the clone's pending row for ir has nothing failing under it, and that row is now removed.
-Clocks, routing and the SDC checks had not reported when this record was written.
+Routing passed (6 of 6) at 05:02. Clocks and the SDC checks had not reported when this record was written.
 
 The own clock check on the final database passed 18 of 18::
 

@@ -18,7 +18,7 @@ Closed on route-i: routing (0 violations), DRC (126 windows), LVS, equivalence, 
 
 Open, with cause and state:
 
-- `ir` (passes in rel7, no longer pending): on route-i static IR at the workload read 3.52% on VSS (24.6 mV at the die's west edge) against 3%; VDD passes at 2.96%. West of the first reserved M7 band the rails ran 8.4 um (VDD) and 12.4 um (VSS) to their first strap with a stack at that end alone, under the `tm_*` input buffers and the input register's clock leaves. A narrow M9 strap of each net at the west edge and a VDD one at the east edge (commit dabf500) bring our own analysis on route-i's database from 12.9 to 5.1 mV at that pin, and sign-off's IR check on a copy of route-i's database with the new grid (placement and routes unchanged) reads VSS 2.04% and VDD 2.29% (record `ir-edge`). Run rel7 (flow of commit c95a8f6, sign-off from a clone at ff443eb) has the grid routed: sign-off's ir check passes there at VSS 2.03% and VDD 2.29%, and slack, electrical, drc, lvs, gatesim, equiv and power pass too (record `rel7`); its clocks and routing checks had not reported when this was written, so ir leaves the pending list and rel7 is not yet a whole sign-off.
+- `ir` (passes in rel7, no longer pending): on route-i static IR at the workload read 3.52% on VSS (24.6 mV at the die's west edge) against 3%; VDD passes at 2.96%. West of the first reserved M7 band the rails ran 8.4 um (VDD) and 12.4 um (VSS) to their first strap with a stack at that end alone, under the `tm_*` input buffers and the input register's clock leaves. A narrow M9 strap of each net at the west edge and a VDD one at the east edge (commit dabf500) bring our own analysis on route-i's database from 12.9 to 5.1 mV at that pin, and sign-off's IR check on a copy of route-i's database with the new grid (placement and routes unchanged) reads VSS 2.04% and VDD 2.29% (record `ir-edge`). Run rel7 (flow of commit c95a8f6, sign-off from a clone at ff443eb) has the grid routed: sign-off's ir check passes there at VSS 2.03% and VDD 2.29%, and slack, electrical, drc, lvs, gatesim, equiv and power pass too (record `rel7`); routing passes too, and its clocks check had not reported when this was written, so ir leaves the pending list and rel7 is not yet a whole sign-off.
 - `clocks`: one register clock leaf of 21 flops reads 62.8 ps at TT against 60 ps after the final ECO made its driver SLVT (64.4 ps before). Leaf nets route on the signal layers, and this one, routed on M1 to M4, reads 1.34 times the tree stage's estimate, against 1.02 for the median leaf (record `route-i`). The tree stage now splits a register clock net whose estimate is over 40 ps at SS (commit 894c696, record `cts-leaves`); in run rel7 it took the worst register clock pin on the estimate from 80.6 to 38.6 ps with four buffers, and sign-off's equivalence check passed on that tree database. Its review (R5.32 to R5.35) found that its own legalisation ran while the SRAM channels were blocked; that is fixed (commit 379b641), rel7's tree stage ran again with it (38.6 ps, equivalence 6 of 6), and rel7 with the split has been routed (record `rel7`) but not yet judged by sign-off.
 
 A whole `make signoff` from an empty `build/` does not fit one working session on this machine (route stage 6 h 12 min on 12 threads in route-i, final stage 25 min, sign-off and own checks about 1 h 30 min), so a run goes on across sessions from its stage stamps.
