@@ -103,6 +103,17 @@ By 04:55 slack (36 of 36), corners, power (49.8 mW), rtl, drc (3 of 3) and ir ha
 The ir check's two drop items pass, VSS 2.03% (14.2 mV) and VDD 2.29% (16.0 mV) against 3%; its third item fails only because the clone's pending row for ir has nothing failing under it, and that row is now removed.
 Routing passed (6 of 6) at 05:02. Clocks and the SDC checks had not reported when this record was written.
 
+Clocks on rel7
+--------------
+
+``signoff run signoff/sundew_enc.toml --only clocks`` (clone at commit 2b74019, own ``--out``, started 06:03 UTC, 3,690 s) failed only on the pending row::
+
+    FAIL  clocks       16 of 17 items passed, 3690 s
+            fail pending/*: nothing fails under the pending row sundew_enc:clocks: remove the row
+
+Its items: register clock pin slew at TT 40.2 ps at worst (``g_queue[0].u_skid_queue/g_entry[0].entry_plan[45]$_DFF_P_/CLK``, 0 of 24,307 pins over 60 ps) in both modes, against route-i's 62.8 ps on one leaf; port register skew for clk 22.1 ps at SS, 16.8 ps at TT and 14.9 ps at FF (at most 50 ps), for clk_axi 3.7, 1.9 and 1.1 ps (at most 100 ps).
+The tree stage's split of over-loaded register clock nets (record ``cts-leaves``) is what moved the slew figure; the clocks row therefore leaves the pending list, which is now empty.
+
 The own clock check on the final database passed 18 of 18::
 
     pass: clk: 24217 register clock pins, mean insertion 447.0 ps, spread 93.4 ps (394.3 to 487.8)
