@@ -194,7 +194,7 @@ The state column says what the covering run showed on the current RTL, or that i
      - The header-cache lead is set from both slacks on the routed and repaired database, by hanging each SRAM leaf at the read registers' level or by adding delay at it, and the plan states the figure with its reason.
        The clock check prints each macro's worst setup slack into its inputs and out of its read data beside the lead, so that a lead paid for by the address path shows.
      - own clock check, sign-off timing (setup at SS into ``addr_in``)
-     - open. In route-i the header-cache lead is 72.6 to 103.6 ps (own clock check) and was not set from both slacks. The address pins of ``g_bank[1].g_column[3]`` were the worst setup endpoints at -19.0 ps before the final stage's ECO, and sign-off's setup passed at +3.8 ps after it
+     - open. In route-i the header-cache lead is 72.6 to 103.6 ps (own clock check) and was not set from both slacks. The address pins of ``g_bank[1].g_column[3]`` were the worst setup endpoints at -19.0 ps before the final stage's ECO, and sign-off's setup passed at +3.8 ps after it. In rel7 the lead is 84.0 to 116.5 ps, also not set from both slacks; sign-off setup at SS into ``addr_in`` is +28.7 ps there and every header-cache endpoint passes (``doc/rebanking.rst``, section "Sign-off slack of the header read")
    * - R5.3
      - medium
      - The ECO balances ``clk_axi`` between ``global_route -start_incremental`` and ``-end_incremental`` and before ``est::set_parasitics_src placement``.
@@ -218,7 +218,7 @@ The state column says what the covering run showed on the current RTL, or that i
      - Segments with one stack get a second one, and the VSS rails get a stack nearer their west end.
        The next routed database gets the sign-off IR run with the power workload, and its record gives the largest current in a single cut against a limit that the plan states.
      - sign-off power and ir checks, run record of the next routed run
-     - open. Sign-off IR on route-i reads VSS 3.52% and VDD 2.96%, with the worst points at the die's west edge where the rails hang on one stack at their east end (record ir-edge, fixed in the floorplan by the edge straps and not yet judged on a routed run). No current-density figure on the single cuts has been judged, because the kit states no via current limit
+     - open. Sign-off IR on route-i reads VSS 3.52% and VDD 2.96%, with the worst points at the die's west edge where the rails hang on one stack at their east end (record ir-edge); rel7, routed with the edge straps, reads VSS 2.03% and VDD 2.29% at sign-off (record rel7). No current-density figure on the single cuts has been judged, because the kit states no via current limit
    * - R5.5
      - medium
      - ``ECO_SKIP_DETAILED_ROUTE`` and the other ``ECO_*`` settings are read from the environment, and the stage hash covers only the command line and the input files.
@@ -516,7 +516,7 @@ The state column says what the covering run showed on the current RTL, or that i
        ``splittable`` looks only at direct sinks, so a port register group, an ICG or an SRAM leaf below a tree buffer sink would not stop a split. On rel7 none of the 2,817 splittable nets has one below (checked), so the port offsets moved by 0.01 ps at most.
      - Split only nets whose sinks are all registers, and take a lone register off a trunk net by moving it to the nearest leaf of the same gate instead. If tree buffers stay allowed, walk below them for port registers, ICGs and SRAM leaves, and repeat the skew, port register and clk_axi reports after the split.
      - tree stage log after the split: registers below split nets within 2 ps of their earlier arrival, port register and clk_axi lines repeated
-     - open: the arrivals below a split tree net are not reported again after the split; the own clock check and sign-off judge the routed result
+     - open: the arrivals below a split tree net are not reported again after the split; the own clock check and sign-off judge the routed result, and on rel7 both pass (port register skew 22.1 ps at SS, clk_axi +8.9 ps, register clock pin slew 40.2 ps at TT)
    * - R5.34
      - medium
      - The scan re-stitch by clock leaf (``flow/scan_leaf_order.tcl``, line 161 of ``flow/post_cts.tcl``) runs before the split (line 428), so every split cuts links that the re-stitch had put on one leaf.

@@ -692,19 +692,19 @@ A macro clocked later than its read registers passes the check, because that cos
 
    * - macro
      - lead in run route-b (extracted)
-     - lead in run route-i (extracted)
+     - lead in run rel7 (extracted)
      - limit in the clock check
    * - ``fakeram_256x128`` (header cache)
      - 98.7 to 114.0 ps
-     - 72.6 to 103.6 ps
+     - 84.0 to 116.5 ps
      - 150 ps
    * - ``fakeregfile_128x64`` (tunnel table)
      - 16.3 to 22.0 ps
-     - 12.7 to 20.3 ps
+     - 9.5 to 16.1 ps
      - 80 ps
 
 Run route-b was judged against an earlier rule that no macro may be clocked ahead of its read registers, so its 12 SRAM items failed.
-In run route-i every macro passes these limits, and sign-off's slack check passes setup and hold into the SRAM inputs.
+In runs route-i (header cache 72.6 to 103.6 ps, tunnel table 12.7 to 20.3 ps) and rel7 every macro passes these limits, and sign-off's slack check passes setup and hold into the SRAM inputs.
 
 ``clk_axi``
 ~~~~~~~~~~~
@@ -714,7 +714,7 @@ The balance is judged on the routed database with extracted parasitics.
 After the tree the flow puts a chain of buffers at the ``clk_axi`` root that makes up the difference on wires estimated from placement, but that estimate does not hold after routing.
 In run route-b the post-tree balance read 6.3 ps on estimated wires, where the routed database gave 151.9 ps.
 The final balance must therefore be made after routing, on extracted wires.
-The route stage's ECO does this (``flow/eco.tcl``). In run route-i it shortened the chain from 19 to 17 buffers and took the gap from +42.5 to +5.4 ps on extracted wires, which the own clock check read again on the final database.
+The route stage's ECO does this (``flow/eco.tcl``). In run route-i it shortened the chain from 19 to 17 buffers and took the gap from +42.5 to +5.4 ps on extracted wires, which the own clock check read again on the final database. In run rel7 it took the gap from +46.3 ps to +8.9 ps on the final database with a chain of 17 buffers (record rel7).
 
 Clock gating
 ------------
@@ -861,7 +861,8 @@ With the rail end stacks, OpenROAD's analysis after the tree reads 2.25% on VDD 
 Sign-off's IR check on the routed run route-i, with those stacks, read 2.96% on VDD and 3.52% on VSS, both at the die's west edge.
 West of the first band the rails ran 8.4 um (VDD) and 12.4 um (VSS) from the core edge to their first strap, with a stack at that end alone, under the ``tm_*`` input buffers and the input register's clock leaves.
 A narrow M9 strap of each net (0.44 um) now stands in the free 4 um strip at the west edge, and one VDD strap at the east edge over the last band, whose stacks keep their M7 on the last free track west of the band.
-On the same routed database our own analysis puts the worst VSS pin of route-i from 12.9 to 5.1 mV and the worst VDD pin at the west edge from 11.7 to 7.9 mV (record ir-edge); sign-off has not judged it, and no placement or routing has run with it yet.
+On the same routed database our own analysis puts the worst VSS pin of route-i from 12.9 to 5.1 mV and the worst VDD pin at the west edge from 11.7 to 7.9 mV (record ir-edge).
+Run rel7 was placed and routed with these straps, and sign-off's IR check on it reads 2.03% (14.2 mV) on VSS and 2.29% (16.0 mV) on VDD at the bench's 49.8 mW (record rel7).
 
 Scan
 ----

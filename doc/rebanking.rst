@@ -95,17 +95,16 @@ In cells it costs 512 mux bits, 512 header flip-flops behind one clock gate, and
 We keep one select flop per column because a single flop driving all 512 selects along the 194 um row missed timing by 120 ps at placement.
 
 The 12 SRAMs are clocked ahead of the registers that take their data.
-On the routed database of run route-b the header macros see the clock 92 ps before the mean of their read registers.
-That moves 92 ps from the issue cycle into the read cycle, and the sign-off figures below show both sides of that trade.
-The plan meant the macros to be clocked with those registers, so the project's own clock check reports all 12 offsets as failures.
+On the routed database of run rel7 the header macros see the clock 84.0 to 116.5 ps before the earliest of their read registers (own clock check), which moves that much time from the issue cycle into the read cycle.
+The plan states this lead as a designed figure with a limit of 150 ps for the header cache and 80 ps for the tunnel table (``doc/plan.rst``, section "Clocks"), and the own clock check holds each macro to it; the sign-off figures below show both sides of the trade.
 
 Sign-off slack of the header read
 ---------------------------------
 
-The figures are from the whole sign-off run of route-b (frozen RTL of commit 0760e8e), in the func mode at the SS corner (0.63 V, 100 C) with extracted parasitics, 5% OCV and 30 ps of setup uncertainty.
+The figures are from sign-off's timing of run rel7 (flow inputs of commit c95a8f6, RTL as frozen at 0760e8e; ``signoff run signoff/sundew_enc.toml --only clocks`` at commit 2b74019, whose timing tables are those of the whole run), in the func mode with extracted parasitics, 5% OCV and 30 ps of setup uncertainty (10 ps for hold).
 Sign-off's endpoint table keeps the worst path of each endpoint, and the rows below group the header-cache endpoints by cycle.
+Setup is at SS (0.63 V, 100 C), hold at FF.
 The macro views are typical only, so every figure through a macro is an estimate.
-Note also that route-b's detailed routing was stopped with 39,073 violations, so these slacks come from an unclean route.
 
 .. list-table::
    :header-rows: 1
@@ -113,40 +112,40 @@ Note also that route-b's detailed routing was stopped with 39,073 violations, so
    * - cycle
      - endpoints
      - count
-     - worst setup slack
-     - failing
-     - worst path starts at
+     - worst setup slack (SS)
+     - worst hold slack (FF)
+     - worst setup path starts at
    * - 4
      - macro address inputs (``addr_in``)
      - 64
-     - -16.7 ps
-     - 20 (-0.16 ns in all)
-     - the skid queue's one-hot head select
+     - +28.7 ps
+     - +105.4 ps
+     - ``u_header_cache/rd_block[0]``
    * - 4
      - macro enable and write enable (``ce_in``, ``we_in``)
      - 16
-     - +1.8 ps
-     - none
-     - the frame engine's ``active_data_q``
+     - +32.0 ps
+     - +118.7 ps
+     - ``u_header_cache/rd_block[0]`` (``ce_in``), a skid queue's ``head_present`` (``we_in``)
    * - 5
      - header register (``rd_data``)
      - 512
-     - +11.8 ps
-     - none
-     - the column's bank-select flop
+     - +12.5 ps
+     - +55.4 ps
+     - the column's bank-select flop ``half_select``
    * - 6
      - header builder registers whose worst path starts at ``rd_data``
-     - 640
-     - -55.3 ps
-     - 209 (-2.72 ns in all)
+     - 491 (setup), 186 (hold)
+     - +6.9 ps
+     - +26.8 ps
      - the header register
 
-The read cycle itself closes, and its worst paths come from the bank-select fanout rather than from the macro data.
-Because the per-endpoint report keeps only the worst path, no separate figure for the macro-to-register paths exists, but none of them is worse than +11.8 ps.
+Every header-cache endpoint meets setup and hold, and the header builder's +6.9 ps is the block's worst setup slack in this run.
+The read cycle's worst paths come from the bank-select fanout rather than from the macro data, as in route-b.
 
-The misses sit on either side of the read cycle.
-The address paths lose the 92 ps by which the macros are clocked early.
-The header builder's paths are the worst of the whole block, and the report shows that the header register's gated clock arrives 39 ps later than the builder's own, which that cycle pays for::
+Run route-b (frozen RTL, detailed routing stopped with 39,073 violations) had read -16.7 ps on the address inputs, +11.8 ps on the header register and -55.3 ps on the header builder, whose capture clock arrived 39 ps after the header register's gated clock.
+The RTL is unchanged since; what closed these paths lies in the flow and is recorded run by run in ``runs/`` (route-e to rel7): clean routing, each macro clock pin on a leaf of its own with the designed lead, the route stage's repair on extracted wires with a setup margin set from the measured gap between the flow's estimate and sign-off, and the final stage's threshold swaps.
+The worst path of route-b, kept for comparison::
 
     Startpoint: u_header_cache/rd_data[395]$_DFF_P_
     Endpoint: u_header_build/header[225]$_DFF_P_
@@ -155,8 +154,6 @@ The header builder's paths are the worst of the whole block, and the report show
         1.4077   data required time
        -1.4631   data arrival time
        -0.0553   slack (VIOLATED)
-
-Hold is met on every header-cache endpoint at every corner, the macro inputs included, and the worst is +1.9 ps at FF.
 
 Latency
 -------
