@@ -213,7 +213,7 @@ Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``clk_axi`` flip-flo
 Both clocks shift at 100 MHz.
 Every scan flip-flop has only an inverted output, so each stage inverts and a chain of odd length delivers its data inverted at ``scan_out``.
 
-.. list-table:: Chain lengths in run route-b
+.. list-table:: Chain lengths in runs route-b and rel7 (own scan shift check on the final netlist)
    :header-rows: 1
 
    * - chains

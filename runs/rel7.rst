@@ -3,7 +3,7 @@ rel7: edge straps and clock net split, routed
 
 Run rel7 is the flow of commit c95a8f6 on a clean clone: the edge straps of record ``ir-edge`` in the floorplan and the clock net split of record ``cts-leaves`` in the tree stage.
 The clone was later moved forward to main's newer commits, which change only documents, CI and the testbench, so no stage input changed and no stage ran again.
-Every stage runs on 12 threads (``make NUM_CORES=12 signoff``), with the route stage started at 21:41 UTC.
+The stage stamps record the thread counts: synthesis on 8 threads, floorplan, placement and the tree stage on 6, the route and final stages on 12 (``make NUM_CORES=12``), with the route stage started at 21:41 UTC.
 
 Global routing
 --------------
