@@ -17,9 +17,9 @@ Its sign-off runs, all in the rel7 clone:
 
 - `make NUM_CORES=12 signoff` at commit 2b74019: views, `signoff run signoff/sundew_enc.toml` and the own checks. Every check passed except the pending list's own item, since the clocks row had nothing failing under it (`SIGNOFF FAIL ... failed: clocks`, item `pending/*`); the own checks passed 18, 6, 3, 2, 16 and 19 of 19 items (clocks, M7 bands, utilisation, SLVT, scan shift, four-state).
 - `signoff run signoff/sundew_enc.toml --record` at commit 4048791, with the row removed: `SIGNOFF PASS`, figures in `runs/signoff.csv`.
-RELEASE_LINE
+- `signoff run signoff/sundew_enc.toml --release` at commit 4048791 with that record: started at 09:01 UTC, not ended when this was written.
 
-RELEASE_MARK
+Release 1.0 waits for the verdict of the release run.
 
 ## RTL freeze
 
