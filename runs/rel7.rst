@@ -94,25 +94,32 @@ The final stage's threshold-swap ECO (14 min) closed both::
 Its clock slew round found one candidate and kept no swap.
 These are the flow's figures on its own extraction and SDC, not sign-off's.
 
-Not yet run
------------
+Sign-off
+--------
 
-Sign-off was started on the final database at 04:27 UTC (clone at commit ff443eb), directly after the final stage and ahead of the hand-off views, and had not ended when this record was written.
-By 04:43 these checks had passed: lock, size, placement, design, structure, grid, crossings, bench, equiv (6 of 6), coverage, lvs (7 of 7), macros, mutants, gatesim (20 of 20), electrical (13 of 13) and parasitics.
-By 04:55 slack (36 of 36), corners, power (49.8 mW), rtl, drc (3 of 3) and ir had also reported.
-The ir check's two drop items pass, VSS 2.03% (14.2 mV) and VDD 2.29% (16.0 mV) against 3%; its third item fails only because the clone's pending row for ir has nothing failing under it, and that row is now removed.
-Routing passed (6 of 6) at 05:02. Clocks and the SDC checks had not reported when this record was written.
+Five sign-off runs judged the final database, all in the rel7 clone.
 
-Clocks on rel7
---------------
+1. ``signoff run signoff/sundew_enc.toml`` at commit ff443eb, started at 04:27 UTC directly after the final stage and ended by the end of that working session before its clocks and SDC checks reported.
+   Every check that reported passed: lock, size, placement, design, structure, grid, crossings, bench, equiv (6 of 6), coverage, lvs (7 of 7), macros, mutants, gatesim (20 of 20), electrical (13 of 13), parasitics, slack (36 of 36), corners, power (49.8 mW), rtl, drc (3 of 3) and routing (6 of 6).
+   The ir check's two drop items passed, VSS 2.03% (14.2 mV) and VDD 2.29% (16.0 mV) against 3%; its third item failed only because the pending row for ir had nothing failing under it, and that row was removed.
+2. ``signoff run signoff/sundew_enc.toml --only clocks`` at commit 2b74019 with its own ``--out`` (06:03 UTC, 3,690 s) failed only on the pending row::
 
-``signoff run signoff/sundew_enc.toml --only clocks`` (clone at commit 2b74019, own ``--out``, started 06:03 UTC, 3,690 s) failed only on the pending row::
+       FAIL  clocks       16 of 17 items passed, 3690 s
+               fail pending/*: nothing fails under the pending row sundew_enc:clocks: remove the row
 
-    FAIL  clocks       16 of 17 items passed, 3690 s
-            fail pending/*: nothing fails under the pending row sundew_enc:clocks: remove the row
+   Its items: register clock pin slew at TT 40.2 ps at worst (``g_queue[0].u_skid_queue/g_entry[0].entry_plan[45]$_DFF_P_/CLK``, 0 of 24,307 pins over 60 ps) in both modes, against route-i's 62.8 ps on one leaf; port register skew for clk 22.1 ps at SS, 16.8 ps at TT and 14.9 ps at FF (at most 50 ps), for clk_axi 3.7, 1.9 and 1.1 ps (at most 100 ps).
+   The tree stage's split of over-loaded register clock nets (record ``cts-leaves``) is what moved the slew figure; the clocks row therefore left the pending list, which is now empty.
+3. ``make NUM_CORES=12 signoff`` at commit 2b74019 (06:03 to 07:46 UTC): every stage up to date, the views built (record ``views-rel7``), then the whole sign-off, which passed every check but the same pending item of clocks::
 
-Its items: register clock pin slew at TT 40.2 ps at worst (``g_queue[0].u_skid_queue/g_entry[0].entry_plan[45]$_DFF_P_/CLK``, 0 of 24,307 pins over 60 ps) in both modes, against route-i's 62.8 ps on one leaf; port register skew for clk 22.1 ps at SS, 16.8 ps at TT and 14.9 ps at FF (at most 50 ps), for clk_axi 3.7, 1.9 and 1.1 ps (at most 100 ps).
-The tree stage's split of over-loaded register clock nets (record ``cts-leaves``) is what moved the slew figure; the clocks row therefore leaves the pending list, which is now empty.
+       SIGNOFF FAIL sundew_enc (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   and the own checks, all passing: clocks 18 of 18, macros, M7 bands 6 of 6, utilisation 3 of 3 (cell count +9.3%, area +9.5% from the floorplan's netlist), SLVT 2 of 2 (1.6%), scan shift 16 of 16 chains (1,614 and 1,615 flops on ``clk``, 90 on ``clk_axi``), four-state 19 of 19.
+4. ``signoff run signoff/sundew_enc.toml --record`` at commit 4048791, with the empty pending list (07:45 to 09:00 UTC, 4,374 s)::
+
+       SIGNOFF PASS sundew_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   Its figures are in ``runs/signoff.csv``: setup +6.9 ps at SS (``u_header_cache/rd_data[57]`` to ``u_header_build/header[162]``), hold +3.4 ps at FF (``u_input_reg/in_data[272]`` to a skid queue's SI pin) and +10.3 ps at SS, 101,462 timed endpoints, worst slew 309.5 ps at SS, power 49.8 mW, IR VSS 2.03% and VDD 2.29%, 106,507 synthesized cells, wire length 1.17 m.
+5. ``signoff run signoff/sundew_enc.toml --release`` at commit 4048791 with that record, started at 09:01 UTC; it had not ended when this was written.
 
 The own clock check on the final database passed 18 of 18::
 

@@ -87,8 +87,8 @@ It also uses Yosys (with `read_slang`), OpenROAD-flow-scripts in `$FLOW_HOME`, V
 
 - Tests (what CI runs): `bash .ci/run`
 - Front-end sign-off: `signoff run signoff/sundew_enc.toml --only lock,design,bench`
-- Flow: `make NUM_CORES=12` (synthesis to GDS; on the present machine the route stage alone took 6 h 12 min on 12 threads in route-i (global routing 40 min, the router 3 h, the ECO with its router about 2 h), and the stages before it about 1 h; up to about 42 GB); `make place` and the other stage targets stop earlier; `build/` should be a link to a cache folder
-- Whole sign-off and the own checks: `make NUM_CORES=12 signoff` (views, `signoff run signoff/sundew_enc.toml`, then `make own-checks`); hand-off views alone: `make views`, read back by `make check-views`
+- Flow: `make NUM_CORES=12` (synthesis to GDS; on the present machine the route stage alone took 6 h 25 min on 12 threads in rel7 (global routing 25 min, the router 3 h 20 min at 35.6 GB peak, the ECO with its second router the rest), the stages before it about 1 h and the final stage about 25 min); `make place` and the other stage targets stop earlier; `build/` should be a link to a cache folder
+- Whole sign-off and the own checks: `make NUM_CORES=12 signoff` (views, `signoff run signoff/sundew_enc.toml`, then `make own-checks`; about 1 h 40 min on rel7); hand-off views alone: `make views`, read back by `make check-views`; the release bars: `signoff run signoff/sundew_enc.toml --release`, after a run with `--record`
 - Own checks: `make fourstate`, `make scan-shift`, `make check-clocks`, `make check-m7`, `make check-utilisation`, `make check-fail-once`
 
 ## Layout of the repository
