@@ -183,7 +183,7 @@ A chip bump map will not fall on these points in every copy, so we aim at no mor
 A chip whose bump map is coarser than 50 um per rail over the block must check the block's drop with its own bump map.
 The IR analysis charges 2.0 mW for each 256x128 macro and 0.8 mW for each 128x64, 19.2 mW in all, and the cells' power from the sign-off workload.
 
-On run route-i, the best routed database, sign-off's static analysis at the bench's workload (49.9 mW) read 2.96% on VDD and 3.52% on VSS, both at the die's west edge, where the rails ran to their first strap with a stack at one end only.
+On run route-i, before the edge straps, sign-off's static analysis at the bench's workload (49.9 mW) read 2.96% on VDD and 3.52% on VSS, both at the die's west edge, where the rails ran to their first strap with a stack at one end only.
 The floorplan now has a narrow strap of each net at the west edge and a VDD strap at the east edge. On run rel7, placed and routed with them, sign-off's static analysis at the bench's workload (49.8 mW) reads 2.03% (14.2 mV) on VSS and 2.29% (16.0 mV) on VDD, under the 3% budget on each rail.
 These figures hold for the bump sites above, and a coarser chip bump map raises them.
 
