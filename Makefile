@@ -43,9 +43,15 @@ floorplan: synth
 	@scripts/stage floorplan $(STAMPS)/synth flow/config.mk $(FLOORPLAN_TCL) -- \
 	  $(ORFS) do-floorplan
 
+# CI_PLACE_SETTINGS is empty for the flow. CI sets it to a global placement without its routability
+# and timing loops, which leaves the placed database's structure (scan chains, pins, taps, blockages)
+# as the flow's but not its wire length or timing. Being on the command line, it enters the stage hash,
+# so a later flow run places again.
+CI_PLACE_SETTINGS ?=
+
 place: floorplan
 	@scripts/stage place $(STAMPS)/floorplan flow/config.mk $(PLACE_TCL) -- \
-	  $(ORFS) do-place
+	  $(ORFS) $(CI_PLACE_SETTINGS) do-place
 
 CTS_TCL = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_split.tcl flow/scan_leaf_order.tcl flow/open_channels.tcl
 
