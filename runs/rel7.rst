@@ -119,7 +119,13 @@ Five sign-off runs judged the final database, all in the rel7 clone.
        SIGNOFF PASS sundew_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
    Its figures are in ``runs/signoff.csv``: setup +6.9 ps at SS (``u_header_cache/rd_data[57]`` to ``u_header_build/header[162]``), hold +3.4 ps at FF (``u_input_reg/in_data[272]`` to a skid queue's SI pin) and +10.3 ps at SS, 101,462 timed endpoints, worst slew 309.5 ps at SS, power 49.8 mW, IR VSS 2.03% and VDD 2.29%, 106,507 synthesized cells, wire length 1.17 m.
-5. ``signoff run signoff/sundew_enc.toml --release`` at commit 4048791 with that record, started at 09:01 UTC; it had not ended when this was written.
+5. ``signoff run signoff/sundew_enc.toml --release`` at commit 4048791 with that record (09:01 to 10:17 UTC, 4,522 s)::
+
+       PASS  goals        3 of 3 items passed, 0 s
+       PASS  record       16 of 16 items passed, 0 s
+       SIGNOFF PASS sundew_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   Every recorded figure came out equal to the record, and the goals passed: latency 9 cycles (at most 12), throughput 100% (at least 100), die 59,717 um2 (at most 59,720).
 
 The own clock check on the final database passed 18 of 18::
 
