@@ -19,7 +19,7 @@ Its sign-off runs, all in the rel7 clone:
 - `signoff run signoff/sundew_enc.toml --record` at commit 4048791, with the row removed: `SIGNOFF PASS`, figures in `runs/signoff.csv`.
 - `signoff run signoff/sundew_enc.toml --release` at commit 4048791 with that record (committed as d48b4b7): `SIGNOFF PASS sundew_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, every recorded figure equal to the record and the goals met (latency 9 of at most 12 cycles, throughput 100%, die 59,717 of at most 59,720 um2).
 
-**Release 1.0** is the commit that carries this line (tag `v1.0`), backed by run rel7 and its release sign-off above. Its flow inputs are those of commit c95a8f6, and the commits since change only documents, CI, the testbench, the pending list, the record and a Makefile hook that is empty for the flow (`CI_PLACE_SETTINGS`, which leaves every stage hash as it was). The hand-off views are built by `make views` from the routed database into `build/` and are not committed (record `runs/views-rel7.rst`).
+**Release 1.0** is tag `v1.0` (commit e036fc7), backed by run rel7 and its release sign-off above; at that commit `make NUM_CORES=12 final` in the rel7 clone printed every stage up to date. Its flow inputs are those of commit c95a8f6, and the commits since change only documents, CI, the testbench, the pending list, the record and a Makefile hook that is empty for the flow (`CI_PLACE_SETTINGS`, which leaves every stage hash as it was). The hand-off views are built by `make views` from the routed database into `build/` and are not committed (record `runs/views-rel7.rst`).
 
 ## RTL freeze
 
