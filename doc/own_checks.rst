@@ -6,6 +6,7 @@ The four-state reset simulation shows that no control output is unknown once res
 The scan shift simulation pushes a pattern through every scan chain of the placed, stitched netlist and checks that it comes out at ``scan_out`` after exactly the chain's length.
 After the clock tree and routing, four more scripts check the balance of the two clock trees, the reserved M7 bands, the growth of the standard cells and the SLVT share.
 The macro list and the floorplan check run earlier in the flow, on the synthesised netlist and the placed database.
+In CI the placed database comes from a global placement without its routability and timing loops (``CI_PLACE_SETTINGS`` in the Makefile, empty for the flow), which keeps the structure that the floorplan check judges (macros, blockages, bands, pins, taps, scan chains) but not the flow's wire length or timing.
 Each script prints one ``pass:`` or ``FAIL:`` line per item, ends with a line ``N passed, N failed`` and exits non-zero on a failure.
 
 .. list-table::
