@@ -74,7 +74,7 @@ Every figure is from run rel7 (flow inputs of commit c95a8f6) and its sign-off a
 - 306 SRAM channel rail ends stay without a stack of their own; the M8 mesh keeps openings that break the kit rules M8.S.6, M8.S.8 and M8.W.2, which sign-off does not judge (R5.13), and two cases that this floorplan does not reach could draw short pieces (R5.14, R5.15).
 - The header-cache clock lead (84.0 to 116.5 ps) is within the plan's designed limit but was not set from both slacks (R5.2).
 - The port register step after the tree reads each register's arrival through procedures of sign-off's SDC library that are not its documented interface, so a new version of that library can stop the tree stage.
-- CI (`bash .ci/run`) took 2,232 s (37 min) at the last stop against about 20 min asked for, with synthesis and placement in series. CI now runs global placement without its routability and timing loops (`CI_PLACE_SETTINGS`, empty for the flow): its placed-database checks judge structure (scan chains, pins, taps, blockages, SLVT share, early sign-off of constraints and taps), not wire length or timing, so the flow's own placement settings are exercised only by `make`. A trial on a clean clone with an empty HOME passed 9 of 9 in 2,034 s while the release sign-off ran beside it (synthesis 632 s, floorplan and placement 1,196 s with global placement 5 min against 15 to 17 min before); its time on an unloaded machine is not measured yet and may still be over 20 min.
+- CI (`bash .ci/run`) runs global placement without its routability and timing loops (`CI_PLACE_SETTINGS`, empty for the flow): its placed-database checks judge structure (scan chains, pins, taps, blockages, SLVT share, early sign-off of constraints and taps), not wire length or timing, so the flow's own placement settings (whose routability loop runs all of its iterations without reaching its target) are exercised only by `make`. On a clean clone with an empty HOME and an otherwise idle machine CI passed 9 of 9 in 1,288 s (21.5 min: synthesis 323 s, floorplan and placement 791 s, then the placed-database checks side by side), against 2,232 s at the previous stop with the flow's own placement.
 - Mutant survivors that no port-level test sees are explained in `doc/verification.rst` (default draw 28 of 30 and 18 of 20 in control logic caught; `--seed 2` 29 of 30 and 20 of 20).
 - Other open rows of the design review (R5.4 current density in single cuts, R5.9, R5.10 partly, R5.35 partly) are listed there with their state.
 
