@@ -189,7 +189,7 @@ Cells are placed standard cells without taps, and the SLVT share is counted the 
      - 1.7%
    * - `rel7 <rel7.rst>`_
      - 0760e8e
-     - clean clone, flow of c95a8f6 (edge straps, clock net split): routed (0 violations), route-stage ECO routed clean, final stage, whole sign-off: SIGNOFF PASS
+     - clean clone, flow of c95a8f6 (edge straps, clock net split): routed (0 violations), route-stage ECO routed clean, final stage, whole sign-off: SIGNOFF PASS, release 1.0 (commit e036fc7)
      - +6.9 (sign-off)
      - 0.00
      - +3.4 (sign-off, FF)

@@ -4,6 +4,7 @@ rel7: edge straps and clock net split, routed
 Run rel7 is the flow of commit c95a8f6 on a clean clone: the edge straps of record ``ir-edge`` in the floorplan and the clock net split of record ``cts-leaves`` in the tree stage.
 The clone was later moved forward to main's newer commits, which change only documents, CI and the testbench, so no stage input changed and no stage ran again.
 The stage stamps record the thread counts: synthesis on 8 threads, floorplan, placement and the tree stage on 6, the route and final stages on 12 (``make NUM_CORES=12``), with the route stage started at 21:41 UTC.
+Release 1.0 is commit e036fc7, backed by this run and its release sign-off (the fifth sign-off run below).
 
 Global routing
 --------------
@@ -133,3 +134,11 @@ The own clock check on the final database passed 18 of 18::
     pass: clk_axi mean insertion 455.8 ps against clk 447.0 ps, +8.9 ps (at most 20)
 
 The header-cache macros lead their earliest read register by 84.0 to 116.5 ps (at most 150) and the tunnel-table regfiles by 9.5 to 16.1 ps (at most 80).
+
+Repeat on 12 threads
+--------------------
+
+A later chain of ``make NUM_CORES=12 signoff`` at commit d092813, from an empty ``build/`` and on 12 threads throughout, reproduced rel7 from synthesis to global routing.
+Its tree stage split the same four clock nets (worst register clock-pin slew 38.6 ps), put clk_axi 6.7 ps after clk with 19 buffers and inserted 3,582 hold buffers, and sign-off's equivalence check on the tree database passed 6 of 6.
+Its global routing gave the resource table above with no overflow, and the repair after it added 93 hold buffers.
+The chain was stopped in detailed routing, because the whole of it (about 9.5 h) does not fit one working session, so routing, the final stage and sign-off were not run again on 12 threads.

@@ -11,15 +11,23 @@ The block is one flat level, `sundew_enc`, with 12 SRAM macros (eight `fakeram_2
 **Signed off: `SIGNOFF PASS sundew_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`** on run rel7, and every own check passes.
 `signoff/pending` is empty.
 
-Run rel7 is one chain of `make NUM_CORES=12` from a clean clone with an empty `build/`: every flow input is that of commit c95a8f6, and the clone was moved forward to later commits of main that change only documents, CI, the testbench and the pending list, so no stage ran again (`make signoff` at commit 2b74019 printed every stage up to date).
-The chain ran across several working sessions from its stage stamps, since it does not fit one (route stage 6 h 25 min on 12 threads; record `runs/rel7.rst`).
-Its sign-off runs, all in the rel7 clone:
+Run rel7 is the flow of commit c95a8f6 in a clean clone with an empty `build/`, made stage by stage over several working sessions, since the whole chain does not fit one (route stage 6 h 25 min, record `runs/rel7.rst`).
+The clone was then moved forward to later commits of main that change only documents, CI, the testbench and the pending list, so no stage ran again (`make signoff` at commit 2b74019 printed every stage up to date).
+The stage stamps show that rel7 was not one chain on 12 threads: synthesis ran on 8 threads, the floorplan, placement and tree stages on 6, and the route and final stages on 12.
+The kit set-up and the tree-stage equivalence check record no count, because their commands do not take `NUM_CORES`.
+A later chain of `make NUM_CORES=12 signoff` at commit d092813, from an empty `build/` and on 12 threads throughout, reproduced rel7 from synthesis to global routing.
+Its tree stage split the same four clock nets (worst register clock-pin slew 38.6 ps), put clk_axi 6.7 ps after clk with 19 buffers, inserted 3,582 hold buffers and passed equivalence 6 of 6 on the tree database, and its global routing gave rel7's resource table with no overflow and 93 hold buffers.
+That chain was stopped in detailed routing, because the whole chain (about 9.5 h) does not fit one working session, so routing, the final stage and sign-off were not run again.
+The sign-off runs of rel7, all in its clone:
 
 - `make NUM_CORES=12 signoff` at commit 2b74019: views, `signoff run signoff/sundew_enc.toml` and the own checks. Every check passed except the pending list's own item, since the clocks row had nothing failing under it (`SIGNOFF FAIL ... failed: clocks`, item `pending/*`); the own checks passed 18, 6, 3, 2, 16 and 19 of 19 items (clocks, M7 bands, utilisation, SLVT, scan shift, four-state).
 - `signoff run signoff/sundew_enc.toml --record` at commit 4048791, with the row removed: `SIGNOFF PASS`, figures in `runs/signoff.csv`.
 - `signoff run signoff/sundew_enc.toml --release` at commit 4048791 with that record (committed as d48b4b7): `SIGNOFF PASS sundew_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, every recorded figure equal to the record and the goals met (latency 9 of at most 12 cycles, throughput 100%, die 59,717 of at most 59,720 um2).
 
-**Release 1.0** is tag `v1.0` (commit e036fc7), backed by run rel7 and its release sign-off above; at that commit `make NUM_CORES=12 final` in the rel7 clone printed every stage up to date. Its flow inputs are those of commit c95a8f6, and the commits since change only documents, CI, the testbench, the pending list, the record and a Makefile hook that is empty for the flow (`CI_PLACE_SETTINGS`, which leaves every stage hash as it was). The hand-off views are built by `make views` from the routed database into `build/` and are not committed (record `runs/views-rel7.rst`).
+**Release 1.0** is commit e036fc7, backed by run rel7 and its release sign-off above.
+At that commit `make NUM_CORES=12 final` in the rel7 clone printed every stage up to date.
+Its flow inputs are those of commit c95a8f6, and the commits since change only documents, CI, the testbench, the pending list, the record and a Makefile hook that is empty for the flow (`CI_PLACE_SETTINGS`, which leaves every stage hash as it was).
+The hand-off views are built by `make views` from the routed database into `build/` and are not committed (record `runs/views-rel7.rst`).
 
 ## RTL freeze
 
@@ -65,18 +73,18 @@ Every figure is from run rel7 (flow inputs of commit c95a8f6) and its sign-off a
 
 ## Known weaknesses
 
-- The macros are the kit's fakeram models with typical-only timing views: every path through a macro, and the macros' share of power and IR drop, is an estimate (sign-off notes this on slack, power and ir).
-- Sign-off's DRC runs the deck on 126 of the die's 630 windows (its default draw); 51,654 markers in 21 rules that stock blocks also break are not judged.
-- The margins are thin: setup +6.9 ps at SS and hold +3.4 ps at FF. Routing took the worst setup endpoint 37.3 ps below the route-stage ECO's estimate in rel7 (margin 25 ps), and the final stage's threshold swaps closed the rest.
-- The route stage's ECO has a second router call that visits the whole die (about 1 h 50 min), and a router started in a fresh session on a routed database routes every net again, so the route stage cannot be cut into resumable pieces; the whole chain from a clean checkout does not fit one working session.
-- The final stage's clock leaf swaps are judged on the data pins of the leaf's sinks; port offsets and the clk_axi balance are not worked out again in the stage, and the own clock check and sign-off judge them afterwards (R5.28).
-- The clock net split at the tree stage cuts scan links across clock nets, which the stage's hold repair covers (R5.34), and moves the arrivals below a split tree net without reporting them again (R5.33); sign-off's clocks and slack pass on rel7.
-- 306 SRAM channel rail ends stay without a stack of their own; the M8 mesh keeps openings that break the kit rules M8.S.6, M8.S.8 and M8.W.2, which sign-off does not judge (R5.13), and two cases that this floorplan does not reach could draw short pieces (R5.14, R5.15).
-- The header-cache clock lead (84.0 to 116.5 ps) is within the plan's designed limit but was not set from both slacks (R5.2).
-- The port register step after the tree reads each register's arrival through procedures of sign-off's SDC library that are not its documented interface, so a new version of that library can stop the tree stage.
-- CI (`bash .ci/run`) runs global placement without its routability and timing loops (`CI_PLACE_SETTINGS`, empty for the flow): its placed-database checks judge structure (scan chains, pins, taps, blockages, SLVT share, early sign-off of constraints and taps), not wire length or timing, so the flow's own placement settings (whose routability loop runs all of its iterations without reaching its target) are exercised only by `make`. On a clean clone with an empty HOME and an otherwise idle machine CI passed 9 of 9 in 1,288 s (21.5 min: synthesis 323 s, floorplan and placement 791 s, then the placed-database checks side by side), against 2,232 s at the previous stop with the flow's own placement.
-- Mutant survivors that no port-level test sees are explained in `doc/verification.rst` (default draw 28 of 30 and 18 of 20 in control logic caught; `--seed 2` 29 of 30 and 20 of 20).
-- Other open rows of the design review (R5.4 current density in single cuts, R5.9, R5.10 partly, R5.35 partly) are listed there with their state.
+- The macros are the kit's fakeram models with typical-only timing views, so every path through a macro and the macros' share of power and IR drop are estimates.
+- Sign-off's DRC runs the deck on 126 of the die's 630 windows, and 51,654 markers in 21 rules that stock blocks also break are not judged.
+- The margins are thin (setup +6.9 ps at SS, hold +3.4 ps at FF). In rel7, routing took the worst setup endpoint 37.3 ps below the route ECO's estimate, more than its 25 ps margin, and the final stage's threshold swaps closed the rest (`runs/rel7.rst`).
+- A router started on a routed database routes every net again (`runs/final-eco.rst`), so the route stage cannot be cut into resumable pieces and the chain from a clean checkout does not fit one working session.
+- The final stage's clock leaf swaps do not work out port offsets or the clk_axi balance again, which the own clock check and sign-off judge afterwards (design review R5.28).
+- The tree stage's clock net split cuts scan links across clock nets and moves arrivals below a split tree net without reporting them again (R5.33, R5.34). The stage's hold repair covers the links, and sign-off's clocks and slack pass on rel7.
+- 306 SRAM channel rail ends have no stack of their own (`runs/cts-next.rst`), and the M8 mesh breaks the kit rules M8.S.6, M8.S.8 and M8.W.2, which sign-off does not judge (R5.13 to R5.15).
+- The header-cache clock lead (84.0 to 116.5 ps) is within the plan's limit but was not set from both slacks (R5.2).
+- The port register step after the tree calls procedures of sign-off's SDC library outside its documented interface, so a new version of that library can stop the tree stage.
+- CI places without the routability and timing loops (`CI_PLACE_SETTINGS`, `doc/own_checks.rst`), so its checks judge structure, not wire length or timing. The flow's own placement, whose routability loop ends short of its target in rel7, runs only in `make`.
+- Mutant survivors that no port-level test sees are explained in `doc/verification.rst` (28 of 30 caught, 18 of 20 in control logic).
+- The other open rows of the design review (R5.4, R5.9, R5.10 and R5.35 partly) are listed in `doc/design_review.rst` with their state.
 
 ## Tools
 
@@ -85,7 +93,7 @@ It also uses Yosys (with `read_slang`), OpenROAD-flow-scripts in `$FLOW_HOME`, V
 
 ## Running
 
-- Tests (what CI runs): `bash .ci/run`
+- Tests (what CI runs): `bash .ci/run` (9 of 9 in 1,288 s, about 21.5 min, on a clean clone with an empty HOME and an otherwise idle machine, against 2,232 s with the flow's own placement)
 - Front-end sign-off: `signoff run signoff/sundew_enc.toml --only lock,design,bench`
 - Flow: `make NUM_CORES=12` (synthesis to GDS; on the present machine the route stage alone took 6 h 25 min on 12 threads in rel7 (global routing 25 min, the router 3 h 20 min at 35.6 GB peak, the ECO with its second router the rest), the stages before it about 1 h and the final stage about 25 min); `make place` and the other stage targets stop earlier; `build/` should be a link to a cache folder
 - Whole sign-off and the own checks: `make NUM_CORES=12 signoff` (views, `signoff run signoff/sundew_enc.toml`, then `make own-checks`; about 1 h 40 min on rel7); hand-off views alone: `make views`, read back by `make check-views`; the release bars: `signoff run signoff/sundew_enc.toml --release`, after a run with `--record`
