@@ -127,17 +127,24 @@ slvt: place
 power-sources: floorplan
 	openroad -no_init -exit scripts/power_sources.tcl
 
-# Layout picture of a stage (IMAGE_STAGE=6_final after routing)
+# Layout picture of any placed or routed database, by default a stage of this work folder's run:
+#   make image IMAGE_STAGE=6_final
+#   make image IMAGE_ODB=path/6_final.odb IMAGE_OUT=runs/final_latest.png IMAGE_TITLE="..."
 KIT_LEF = build/kit/lef
-LAYOUT_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef,$(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef,$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef,$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef,$(KIT_LEF)/fakeram_256x128.lef,$(KIT_LEF)/fakeregfile_128x64.lef
+IMAGE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef,$(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef,$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef,$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+IMAGE_MACROS = $(KIT_LEF)/fakeram_256x128.lef,$(KIT_LEF)/fakeregfile_128x64.lef
 REPORTS = $(WORK)/reports/asap7/sundew_enc/base
 
 IMAGE_STAGE ?= 3_place
+IMAGE_ODB ?= $(RESULTS)/$(IMAGE_STAGE).odb
+IMAGE_OUT ?= $(REPORTS)/$(IMAGE_STAGE).png
+IMAGE_TITLE ?= $(IMAGE_ODB)
+IMAGE_DEF = $(REPORTS)/$(basename $(notdir $(IMAGE_OUT))).def
 
-image: place
-	IMAGE_STAGE=$(IMAGE_STAGE) openroad -no_init -exit scripts/place_def.tcl
-	klayout -zz -rd input=$(REPORTS)/$(IMAGE_STAGE).def -rd lefs=$(LAYOUT_LEFS) -rd out=$(REPORTS)/$(IMAGE_STAGE).png \
-	  -r scripts/layout_image.py
+image:
+	IMAGE_ODB=$(IMAGE_ODB) IMAGE_DEF=$(IMAGE_DEF) openroad -no_init -exit scripts/place_def.tcl
+	klayout -zz -rd input=$(IMAGE_DEF) -rd lefs=$(IMAGE_LEFS) -rd macros=$(IMAGE_MACROS) -rd title="$(IMAGE_TITLE)" \
+	  -rd out=$(IMAGE_OUT) -r scripts/layout_image.py
 
 include tests/fourstate/fourstate.mk tests/scan/scan.mk tests/checks/checks.mk flow/views.mk
 
