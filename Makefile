@@ -104,9 +104,12 @@ final: route
 # Sign-off, then the project's own checks on the same database; either failing fails the target
 OWN_CHECKS = check-macros check-clocks check-m7 check-utilisation scan-shift fourstate
 
-signoff: final
+# Release 1.0, then ECO 1 on it (release 1.1), each signed off and given the own checks
+signoff: final eco-final
 	$(MAKE) --no-print-directory views
-	status=0; signoff run signoff/sundew_enc.toml || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	status=0; signoff run signoff/sundew_enc.toml || status=1; $(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	signoff run signoff/sundew_enc_eco1.toml || status=1; $(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; exit $$failed
@@ -145,6 +148,89 @@ image:
 	IMAGE_ODB=$(IMAGE_ODB) IMAGE_DEF=$(IMAGE_DEF) openroad -no_init -exit scripts/place_def.tcl
 	klayout -zz -rd input=$(IMAGE_DEF) -rd lefs=$(IMAGE_LEFS) -rd macros=$(IMAGE_MACROS) -rd title="$(IMAGE_TITLE)" \
 	  -rd out=$(IMAGE_OUT) -r scripts/layout_image.py
+
+# ECO 1: the outer DF flag, as a change to release 1.0's routed database
+# eco/*.patch change RTL, model and bench in a copy of the tree (build/eco1/src), which is
+# synthesised exactly as release 1.0 was. Later stages take the new netlist by content, so a
+# change to the bench alone synthesises the copy again but routes nothing. The register comparison holds the two netlists to
+# eco/registers.txt, and eco/eco1.tcl makes the change as named edits on 1.0's 6_final.odb, in a
+# flow variant of its own (eco1), so 1.0's database is only read.
+ECO_DIR = build/eco1
+ECO_SRC = $(ECO_DIR)/src
+ECO_SYNTH = $(ECO_SRC)/build/flow/results/asap7/sundew_enc/base/1_2_yosys.v
+ECO_RESULTS = $(WORK)/results/asap7/sundew_enc/eco1
+ECO_REPORTS = $(WORK)/reports/asap7/sundew_enc/eco1
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(WORK) FLOW_VARIANT=eco1 NUM_CORES=$(NUM_CORES) DESIGN_JSON=$(DESIGN_JSON) DONT_USE_CELLS="$(DONT_USE)"
+ECO_COMPARE = python3 eco/compare_registers.py --kit-lib build/kit/lib
+
+# Margins of the ECO's repairs on placement estimates (before routing) and on extracted wires
+ECO1_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
+  ECO_FINAL_SETUP_MARGIN=2 ECO_FINAL_HOLD_MARGIN=2
+
+# Drivers of the four frame engines' pick inputs, by instance and pin, from 1.0's synthesized
+# netlist: repair renamed two of the nets
+ECO_PICK_DRIVERS = u_scheduler/_0475_:Y,u_scheduler/_0484_:Y,u_scheduler/_0490_:Y,u_scheduler/_0462_:Y
+
+.PHONY: eco-src eco-synth eco-logic eco-registers eco-trial eco-route eco-final eco-views eco-own-checks eco-image
+
+eco-src:
+	@scripts/stage eco-src eco/make_source.sh $(wildcard eco/*.patch) rtl tb model tests constraints flow scripts design.json Makefile -- \
+	  eco/make_source.sh $(ECO_SRC)
+
+eco-synth: eco-src
+	@scripts/stage eco-synth $(STAMPS)/eco-src -- \
+	  $(MAKE) --no-print-directory -C $(ECO_SRC) NUM_CORES=$(NUM_CORES) synth
+
+eco-logic: setup
+	@scripts/stage eco-logic $(STAMPS)/setup eco/eco1_logic.v eco/eco1_map.ys -- \
+	  sh -c 'mkdir -p $(ECO_DIR) && yosys -q -l $(ECO_DIR)/eco1_map.log -s eco/eco1_map.ys'
+
+eco-registers: synth eco-synth
+	@scripts/stage eco-registers $(RESULTS)/1_2_yosys.v $(ECO_SYNTH) eco/registers.txt eco/compare_registers.py -- \
+	  $(ECO_COMPARE) --gold $(RESULTS)/1_2_yosys.v --gate $(ECO_SYNTH) --expected eco/registers.txt \
+	  --work $(ECO_DIR)/registers --report $(ECO_DIR)/registers.rpt
+
+# The edits alone on 1.0's synthesized database, compared with the new synthesis
+eco-trial: eco-registers eco-logic
+	mkdir -p $(ECO_DIR)/trial
+	ECO_MODE=netlist ECO_START_ODB=$(RESULTS)/1_synth.odb ECO_PATCH_JSON=$(ECO_DIR)/eco1_logic.json \
+	ECO_REGISTERS=eco/registers.txt ECO_OUT_ODB=$(ECO_DIR)/trial/edited.odb ECO_NETLIST=$(ECO_DIR)/trial/edited.v \
+	ECO_REPORT=$(ECO_DIR)/trial/eco.rpt ECO_PICK_DRIVERS="$(ECO_PICK_DRIVERS)" \
+	ECO_CHECK="$(ECO_COMPARE) --gold $(ECO_SYNTH) --gate $(ECO_DIR)/trial/edited.v --expected /dev/null --work $(ECO_DIR)/trial/check --report $(ECO_DIR)/trial/check.rpt" \
+	  openroad -no_init -exit -threads 4 eco/eco1.tcl
+
+eco-route: final eco-registers eco-logic
+	@scripts/stage eco-route $(STAMPS)/final $(ECO_SYNTH) eco/registers.txt $(ECO_DIR)/eco1_logic.json eco/eco1.tcl eco/eco1_layout.tcl \
+	  eco/compare_registers.py flow/config.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/extract.tcl $(SDC) -- \
+	  sh -c 'mkdir -p $(ECO_RESULTS) $(ECO_DIR) && cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+	  ECO_MODE=layout ECO_START_ODB=$(RESULTS)/6_final.odb ECO_START_SPEF=$(RESULTS)/6_final.spef \
+	  ECO_PATCH_JSON=$(ECO_DIR)/eco1_logic.json ECO_REGISTERS=eco/registers.txt ECO_OUT_ODB=$(ECO_RESULTS)/5_route.odb \
+	  ECO_NETLIST=$(ECO_DIR)/edited.v ECO_REPORT=$(ECO_REPORTS)/eco1.rpt ECO_PICK_DRIVERS="$(ECO_PICK_DRIVERS)" \
+	  ECO_CHECK="$(ECO_COMPARE) --gold $(ECO_SYNTH) --gate $(ECO_DIR)/edited.v --expected /dev/null --ignore-pins SE,SI --ignore-ports scan_out --work $(ECO_DIR)/check --report $(ECO_DIR)/check.rpt" \
+	  $(ECO1_SETTINGS) $(ORFS_ECO) run RUN_SCRIPT=eco/eco1.tcl RUN_LOG_NAME_STEM=5_eco1'
+
+# Metal fill, the final stage's report and threshold swaps (flow/final_eco.tcl), GDS
+eco-final: eco-route
+	@scripts/stage eco-final $(STAMPS)/eco-route flow/config.mk flow/pre_final.tcl flow/final_eco.tcl flow/extract.tcl -- \
+	  $(ORFS_ECO) $(FINAL_ECO_SETTINGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+eco-views: eco-final
+	$(MAKE) --no-print-directory views RESULTS=$(ECO_RESULTS) VIEWS=build/views_eco1
+
+eco-own-checks: eco-final
+	@failed=0; \
+	$(MAKE) --no-print-directory check-macros RESULTS=$(dir $(ECO_SYNTH)) || failed=1; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(ECO_RESULTS)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory check-m7 ROUTED_ODB=$(ECO_RESULTS)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory check-utilisation FINAL_ODB=$(ECO_RESULTS)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_RESULTS)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory -C $(ECO_SRC) fourstate || failed=1; \
+	exit $$failed
+
+eco-image:
+	$(MAKE) --no-print-directory image IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_OUT=runs/eco1_latest.png \
+	  IMAGE_TITLE="sundew_enc release 1.1 (ECO 1), 6_final.odb"
 
 include tests/fourstate/fourstate.mk tests/scan/scan.mk tests/checks/checks.mk flow/views.mk
 

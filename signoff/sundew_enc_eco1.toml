@@ -1,0 +1,59 @@
+include = "signoff/sundew_enc_eco1.limits.toml"
+# The patched copy's RTL, model and bench (make eco-src)
+design = "build/eco1/design.json"
+related_clocks = [["clk", "clk_axi"]]
+
+# Work folder of the flow (-D work=FOLDER); the ECO is its flow variant eco1, release 1.0 its base
+[vars]
+work = "build/flow"
+
+[files]
+synth = "build/eco1/src/build/flow/results/asap7/sundew_enc/base/1_2_yosys.v"
+odb = "$work/results/asap7/sundew_enc/eco1/6_final.odb"
+gds = "$work/results/asap7/sundew_enc/eco1/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sundew_enc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sundew_enc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+lib = "build/kit/lib/fakeram_256x128.lib"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lib = "build/kit/lib/fakeregfile_128x64.lib"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in and stitched by the flow after synthesis, and the ECO's new flops join them"
+
+# Bump sites as for release 1.0 (scripts/power_sources.tcl); the outline and grid are unchanged
+[power]
+sources.VDD = [["M9", 46.560, 50.170], ["M9", 94.560, 50.170], ["M9", 154.560, 50.170], ["M9", 202.560, 50.170], ["M9", 250.560, 50.170], ["M9", 46.560, 100.170], ["M9", 94.560, 100.170], ["M9", 154.560, 100.170], ["M9", 202.560, 100.170], ["M9", 250.560, 100.170], ["M9", 46.560, 150.170], ["M9", 94.560, 150.170], ["M9", 154.560, 150.170], ["M9", 202.560, 150.170], ["M9", 250.560, 150.170]]
+sources.VSS = [["M9", 26.560, 25.170], ["M9", 74.560, 25.170], ["M9", 122.560, 25.170], ["M9", 170.560, 25.170], ["M9", 218.560, 25.170], ["M9", 278.560, 25.170], ["M9", 26.560, 75.170], ["M9", 74.560, 75.170], ["M9", 122.560, 75.170], ["M9", 170.560, 75.170], ["M9", 218.560, 75.170], ["M9", 278.560, 75.170], ["M9", 26.560, 125.170], ["M9", 74.560, 125.170], ["M9", 122.560, 125.170], ["M9", 170.560, 125.170], ["M9", 218.560, 125.170], ["M9", 278.560, 125.170], ["M9", 26.560, 175.170], ["M9", 74.560, 175.170], ["M9", 122.560, 175.170], ["M9", 170.560, 175.170], ["M9", 218.560, 175.170], ["M9", 278.560, 175.170]]
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, both with bit 0 low"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within the word is not decoded"
+
+# Against release 1.0's routed database
+[frozen]
+start = "$work/results/asap7/sundew_enc/base/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER*", "DECAP*"]
+reason = "filler cells are taken out for the edits and routing and placed again afterwards"
