@@ -55,6 +55,10 @@ The AXI slave takes no address while the core is in reset, so an access that sof
 After the core reset the block is disabled, and software loads the profiles, tunnel entries and templates and then sets ``CTRL.ENABLE``.
 ``tm_ready`` rises one cycle after ``rst_n`` is released, even while the block is disabled, so the TM is never held and a disabled block drops what it takes.
 
+A tunnel that runs path-MTU discovery gets SET_DF (bit 28 of ``TUNNEL[t].CONFIG``), and its IPv4 packets that are sent whole then carry DF, while its fragments never do.
+Software can tell from ID, which reads 0x53450002 in release 1.1 (ECO 1), that the block honours the bit.
+Release 1.0 (commit e036fc7, ID 0x53450001) only stores bit 28 and sends flags and offset 0 for unfragmented packets.
+
 Either reset may also be asserted alone, and the table below gives what each does.
 The full outcome at every port is in the interface specification, section "Resets".
 
@@ -244,7 +248,7 @@ A packet reads its tunnel entry at its lookup, its profile at its plan stage, an
 A template, profile or tunnel entry that packets in flight still use must therefore not be rewritten directly.
 Software drains it first with the DRAIN register.
 
-1. Stop using the entry. Write the new values into a spare template or profile slot, and point every tunnel that used the old one at the spare with one write of ``TUNNEL[t].CONFIG`` each, which changes the template pointer and the profile index together.
+1. Stop using the entry. Write the new values into a spare template or profile slot, and point every tunnel that used the old one at the spare with one write of ``TUNNEL[t].CONFIG`` each, which changes the template pointer and the profile index together. The write replaces the whole word, so it repeats the tunnel's MTU, VALID, FRAG_ENABLE and SET_DF.
 2. Write DRAIN with any data. The write takes a snapshot of the packets accepted so far.
 3. Read DRAIN until it reads 0. Bit *s* stays set while a packet of subport *s* from before the snapshot is unfinished, and a dropped packet counts as unfinished until its end beat has been taken.
 4. The old entry is now free and may be rewritten.

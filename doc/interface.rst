@@ -1,9 +1,9 @@
 Sundew-ENC interface
 ====================
 
-This document describes what is seen at the ports and registers of ``sundew_enc``.
+This document describes what is seen at the ports and registers of ``sundew_enc`` in release 1.1 (ECO 1).
 It is written so that the block can be verified from it alone.
-The packet function itself (templates, lengths, fragmentation and checksums) is described in the plan, section "Encapsulation and fragmentation", and the reference model in ``model/`` follows both.
+The packet function itself (templates, lengths, fragmentation and checksums) is described in the plan, section "Encapsulation and fragmentation", and the reference model follows both (``model/`` with ``eco/02_model.patch`` applied).
 
 Clocks and resets
 -----------------
@@ -161,7 +161,7 @@ Registers
    * - 0x0000
      - ID
      - RO
-     - 0x53450001
+     - 0x53450002
      - block identifier and version
    * - 0x0004
      - CTRL
@@ -308,9 +308,17 @@ Counters are cleared by ``rst_n`` alone.
    * - 27
      - FRAG_ENABLE
      - 1 to fragment packets over the MTU, 0 to drop them
-   * - 31:28
+   * - 28
+     - SET_DF
+     - 1 to set DF in the outer IPv4 header of packets sent unfragmented
+   * - 31:29
      - (reserved)
      - stored and read back as written
+
+SET_DF is for tunnels that run path-MTU discovery.
+It changes only the flags and offset field and the checksum of an IPv4 frame that is not fragmented (see "Frames").
+The drop and fragment decisions, the identifier counter and every length are the same whether it is set or not, and an IPv6 profile ignores it.
+Release 1.0 (commit e036fc7, ID 0x53450001) only stores bit 28 and sends flags and offset 0 for unfragmented packets.
 
 A legal profile has O even, L of at least O + 20 (IPv4) or O + 40 (IPv6), and TLEN_OFFSET + 2 no more than L.
 A template used with IPv6 fragmentation is at most 120 bytes long.
@@ -361,13 +369,37 @@ For IPv6 the 8-byte fragment header is inserted after the 40-byte IPv6 header in
      - counter bits 15:0
    * - O+6, O+7
      - flags and offset
-     - MF in bit 13, offset in bits 12:0; 0 when not fragmented
+     - DF in bit 14, equal to SET_DF when not fragmented and 0 in every fragment. MF in bit 13 and the offset in bits 12:0, both 0 when not fragmented. A frame sent whole therefore has 0x4000 or 0x0000
    * - O+10, O+11
      - header checksum
      - ~(~C + total length + identification + flags and offset), 16-bit ones' complement sums with end-around carry, where C is the template's checksum
 
 The template holds zero in total length, identification and flags and offset, and C is computed over that.
-For example, C = 0x66EB with total length 0x05DC, identification 0x0001 and flags and offset 0x2000 gives 0x410E.
+The checksum always covers the flags and offset field as written, DF included.
+For example, take C = 0x66EB, total length 0x05DC and identification 0x0001.
+~C is 0x9914, and adding the two fields gives 0x9EF1.
+
+.. list-table:: Worked checksum example
+   :header-rows: 1
+
+   * - frame
+     - flags and offset
+     - ~C + fields
+     - header checksum
+   * - first fragment (MF set, offset 0), either value of SET_DF
+     - 0x2000
+     - 0xBEF1
+     - 0x410E
+   * - not fragmented, SET_DF = 1
+     - 0x4000
+     - 0xDEF1
+     - 0x210E
+   * - not fragmented, SET_DF = 0
+     - 0x0000
+     - 0x9EF1
+     - 0x610E
+
+With the IPv4 VXLAN template of the plan (O = 14, L = 50) and an MTU of 1500, the first row is the first fragment of a 2000-byte packet, and the other two are a 1464-byte packet sent whole.
 
 **IPv6 fields** (IPV6 = 1):
 
@@ -412,6 +444,8 @@ Accesses that meet
 Every access to the tunnel table takes a lookup slot, a cycle in which no start beat is in the lookup stage, and the accesses are carried out in slot order.
 An AXI read returns the entry after every lookup that took an earlier slot, its counter increment included.
 An AXI write to TUNNEL[t].COUNTER replaces the counter, and a lookup in a later slot gets the written value, while a lookup in an earlier slot keeps the value it read.
+A write to TUNNEL[t].CONFIG follows the same rule for all of its fields, SET_DF included.
+A lookup in a later slot than the write uses the new word, and one in an earlier slot the old.
 No write is lost to a counter write-back.
 When an access has waited ``ACCESS_WAIT_LIMIT`` (16) cycles, the block holds every ``tm_ready`` low for one cycle to make a slot, so an access to the tunnel table is carried out within about 20 ``clk`` cycles.
 

@@ -3,7 +3,7 @@ Sundew-ENC packet pipeline
 
 The packet pipeline takes beats from the traffic manager, holds them in one skid queue per subport, and sends one output beat a cycle to the MAC.
 Each output beat is planned in the issue stage and then built in four more stages from three sources: the outer header, the rotated payload beat and the subport's residue.
-This note describes the pipeline as built in ``rtl/`` for a colleague who needs to change or verify it.
+This note describes the pipeline of release 1.1 (ECO 1), which is ``rtl/`` with ``eco/01_rtl.patch`` applied, for a colleague who needs to change or verify it.
 The port behaviour itself is specified in the interface document, and the encapsulation rules in the plan.
 
 Stages
@@ -35,17 +35,17 @@ None of the three spare cycles allowed by the specification is used.
      - entry
      - ``enc_tunnel_table``, ``enc_plan``
      - counter increment and forwarding, profile read, sizes from the MTU
-     - tunnel entry with the packet's identifier, profile and MTU sizes
+     - tunnel entry with the packet's identifier, profile, MTU sizes and SET_DF
    * - 3
      - plan
      - ``enc_plan``
-     - drop and fragment decision, first frame and first beat
+     - drop and fragment decision, DF, first frame and first beat
      - plan and plan-ready bit in the start beat's entry
    * - 4
      - issue
      - ``enc_scheduler``, ``enc_frame_engine``
      - round-robin pick, header-cache read, frame state update
-     - issued beat fields and the one-hot select of the head beat's entry
+     - issued beat fields, the checksum copy of the identification, and the one-hot select of the head beat's entry
    * - 5
      - header read
      - ``enc_header_cache``, ``enc_rotator``, ``enc_header_build``
@@ -158,6 +158,8 @@ Every value below is computed at 17-bit signed width so that an MTU below the he
      - O + 20 or O + 48
    * - tunnel length value
      - L - U + 4 + P
+   * - DF
+     - SET_DF and not IPv6 and not fragmented
 
 The plan also describes the packet's first output beat, so that an idle subport can be picked in cycle 4 without further work.
 A dropped packet's plan carries only the drop bit.
@@ -236,7 +238,7 @@ Header read and header build
 ----------------------------
 
 The picked beat's template pointer and half go to the header cache in the issue cycle, and the template half arrives from the header register in cycle 6.
-In cycle 5 ``enc_header_build`` works out where the outer IP header and the tunnel length field fall inside the half being read, and sums the three new IPv4 fields with an end-around carry.
+In cycle 5 ``enc_header_build`` works out where the outer IP header and the tunnel length field fall inside the half being read, and sums the three new IPv4 fields with an end-around carry (the identification with DF's share, see "Outer DF" below).
 It registers the positions as one-hot lane vectors rather than as numbers: a header-start vector in lane pairs, a lane vector for the tunnel length field, and a vector of the lanes that an IPv6 fragment header moves.
 The template's checksum C is picked in cycle 6 from the header register with the registered header-start vector, the same select that finds the IPv6 Next Header, and the new checksum is summed from it in the same cycle.
 We keep the select out of cycle 5 because there it follows the macro read and the bank mux with its select fanout, and placement left that path at -162 ps (run place-5).
@@ -253,7 +255,7 @@ In cycle 6 each lane takes the one field byte that its vector bits select, or th
    * - IPv4 total length, identification, flags and offset
      - every frame
    * - IPv4 checksum
-     - every frame, as ~(~C + S) where S is registered in cycle 5 and C is picked in cycle 6
+     - every frame, as ~(~C + S) where S is the sum of total length, identification with DF's share, and MF and offset, registered in cycle 5, and C is picked in cycle 6
    * - IPv6 payload length
      - every frame
    * - IPv6 Next Header 44 and the 8-byte fragment header
@@ -265,6 +267,25 @@ For an IPv6 fragment every byte at or past O + 48 is taken from 8 bytes lower in
 In half 1 the lowest 8 of these come from bytes 56 to 63 of half 0, which are kept per subport when half 0 goes through the builder.
 The template's Next Header (byte O + 6) is kept per subport in the same way, because it lies in half 0 while the fragment header may lie in half 1 when O is 24 or more.
 Both halves of a frame come from the same subport's beats 0 and 1, and beat 0 always passes first.
+
+Outer DF
+~~~~~~~~
+
+DF is a bit of the packet plan, formed in cycle 3 as SET_DF and not IPv6 and not fragmented, from the SET_DF bit that the plan registers with the tunnel entry in cycle 2.
+The header builder only writes the bit it is given.
+The bit sits at the most significant end of the packet plan in each queue entry (``packet_plan_t``) and of the engine's copy of the plan, and right below the valid bit of the issued beat (``issue_t``).
+New members go at those ends so that ECO 1 renumbers no existing register bit and stays a set of named edits on the routed database.
+
+The header-build cycle holds the block's worst setup path (+6.9 ps at SS in run rel7, header register to header builder).
+The same header-register bit can hold DF for one value of O and a checksum bit for another (bit 6 of lane 24 is DF for O = 18 and checksum bit 14 for O = 14), so a DF term in the cycle 6 checksum adder would change the next state of nearly every header lane.
+We keep DF out of that adder.
+In the issue cycle the scheduler registers ``ident_check``, the identification plus 0x4000 in ones' complement when DF is set, and the plain identification when it is not.
+Only the cycle 5 field sum reads this copy, so S includes DF's share, while the identification bytes in the header still come from the issued beat.
+DF itself goes into bit 6 of the flags byte (bit 14 of the flags word) in the field register in cycle 5, and the lane select of cycle 6 writes it with the rest of that byte.
+Because O is even, the bit can only land in bit 6 of an even lane.
+
+Take the VXLAN template (O = 14, L = 50), identification 0x0001, a 1464-byte packet sent whole and SET_DF set.
+``ident_check`` is 0x4001, S is 0x05DC + 0x4001 + 0x0000 = 0x45DD, and with C = 0x66EB the checksum is ~(0x9914 + 0x45DD) = 0x210E, while byte O + 6 (lane 20) gets 0x40.
 
 Rotator and merge
 -----------------
@@ -334,7 +355,7 @@ Data registers are clock gated through ``enc_clock_gate``, and ``test_mode`` rea
    * - ``mac_data``
      - merge register valid
 
-The issue register has no gate and loads every cycle, because its load condition is the round-robin pick, which is too deep for a gate enable.
+The issue register and ``ident_check`` beside it have no gate and load every cycle, because their load condition is the round-robin pick, which is too deep for a gate enable.
 The input register loads in every cycle in which some subport is ready, and ``in_valid`` alone says whether a beat was taken.
 After ``rst_n`` the queues are empty and every subport discards beats until a start beat.
 

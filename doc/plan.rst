@@ -187,7 +187,9 @@ Table layouts
      - valid
    * - 59
      - over-MTU action (1 fragment, 0 drop)
-   * - 63:60
+   * - 60
+     - set DF in the outer IPv4 header of a packet sent whole (SET_DF)
+   * - 63:61
      - reserved
 
 Bits 63:32 are the register TUNNEL[t].CONFIG and bits 31:0 are TUNNEL[t].COUNTER.
@@ -221,6 +223,12 @@ The first O bytes of the template are link and label headers, and the outer IP p
 The path MTU bounds the outer IP packet, so a packet is fragmented when L - O + P exceeds the MTU, or dropped and counted when the tunnel's over-MTU action is drop.
 The template holds zero in the outer length, identification and fragment fields, and its IPv4 checksum is computed over those zeros.
 Every frame gets its own lengths and fields, and the IPv4 checksum is updated as the ones' complement of (the complement of the template's checksum plus the three new fields).
+
+Tunnels that run path-MTU discovery need DF in the outer IPv4 header, and the tunnel entry's SET_DF bit (bit 28 of TUNNEL[t].CONFIG) asks for it.
+An IPv4 packet sent whole carries DF = SET_DF, which makes its flags and offset 0x4000 or 0x0000, and its checksum covers the value written.
+Every fragment carries DF = 0 whatever SET_DF says, and an IPv6 profile ignores the bit.
+SET_DF changes nothing else, so the drop and fragment decisions, the identifier counter and every length are the same with it or without it.
+Release 1.0 (commit e036fc7, ID 0x53450001) only stores bit 28 and sends flags and offset 0 for unfragmented packets.
 
 Fragments are cut on 8-byte boundaries.
 Each fragment's IP payload is F = floor((MTU - H) / 8) x 8 bytes, except the last, where H is 20 for IPv4 and 48 for IPv6 (40 bytes of header and the 8-byte fragment header).
@@ -273,8 +281,9 @@ The fragmentable part is 16 + 2000 = 2016 bytes, so there are two fragments.
      - 556 (0x022C)
      - 0x00B9 (offset 185)
 
-Both fragments carry identification 0x0001.
-The first fragment's checksum is the worked example of the interface specification, section "Frames".
+Both fragments carry identification 0x0001 and DF = 0, whatever the tunnel's SET_DF says.
+A 1464-byte packet on the same tunnel is sent whole as a 1500-byte outer packet, with flags and offset 0x4000 when SET_DF is set and 0x0000 when it is not.
+The checksums of the first fragment and of both cases of the whole packet are the worked example of the interface specification, section "Frames".
 The UDP length in the first fragment is that of the whole datagram, 8 + 8 + 2000 = 2016.
 
 The example also shows why the merge's rotate amount belongs to the fragment.
@@ -305,7 +314,7 @@ Pipeline and latency
      - counter increment with forwarding, write-back
    * - 3
      - plan
-     - profile read, emitted length, fragment decision and size, rotate amount
+     - profile read, emitted length, fragment decision and size, DF, rotate amount
    * - 4
      - issue
      - one subport picked, header-cache read of the needed half
@@ -330,6 +339,11 @@ We hold them for timing, and any that is used is recorded in the pipeline descri
 The issue scheduler picks one subport a cycle, round robin among heads whose plan is ready, and creates exactly one output beat's work, so nothing after it stalls.
 A head beat stays for extra issues when it yields more than one output beat, and a regenerated header costs at most two such issues.
 Those issues are the input stall that the skid queues absorb.
+
+DF is formed in the plan stage as SET_DF and not IPv6 and not fragmented, and it travels in the packet plan and the issued beat to the header builder.
+The issue stage adds DF's share of the checksum (0x4000) to a copy of the identification that only the checksum reads.
+The checksum adder of the header-build cycle, which holds the block's worst setup path, therefore has no DF input.
+The pipeline description gives the registers that carry the bit.
 
 Skid queue depth
 ~~~~~~~~~~~~~~~~
