@@ -502,3 +502,76 @@ This reading of ``flow/clock_split.tcl`` was checked on a copy of rel7's tree da
      - Warning FLW 968 is printed when register pins stay over the limit, and the final line says that macros are left out.
      - tree stage log
      - partly fixed
+
+ECO 1, the outer DF flag (R6)
+-----------------------------
+
+The change after release 1.0 (commit e036fc7, run rel7) was reviewed in two steps.
+Rows R6.1 to R6.4 come from the review of the plan's section on the change, before any RTL was written.
+Rows R6.5 to R6.9 come from a reader who had no part in the work and read the RTL patch, the register list and the ECO script against that section before the script first ran on the routed database.
+The run record ``runs/eco1.rst`` holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: auto
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R6.1
+     - high
+     - Bit 6 of lane 24 carries DF for O = 18 and checksum bit 14 for O = 14, so a DF term in the header-build checksum adder changes the next state of nearly every header lane, and a cone copy pulls most of the header builder in around the +6.9 ps path.
+     - DF's share of the checksum (0x4000) is added in the issue stage into a copy of the identification that only the header-read sum reads, and DF enters bit 6 of the flags byte through one header-read flop and the lane select. The edits are named ``eco1_*`` cells and pin moves, after a register comparison against ``eco/registers.txt``.
+     - ``make eco-registers`` (50 changed and 43 new registers, and it fails on an empty list), sign-off equiv and slack on the ECO database
+     - fixed
+   * - R6.2
+     - high
+     - A DF member at the low end of the packed plan renumbers every flop of the queue entries, so the comparison finds the whole queue changed.
+     - DF is the most significant member of the plan and of the engine's copy, and sits right below ``valid`` in the issued beat, so only new flops appear.
+     - ``make eco-registers``, sign-off frozen
+     - fixed
+   * - R6.3
+     - medium
+     - A new flop stitched between two neighbours fails hold at FF in shift mode, and a repair after detailed routing leaves unrouted nets under fill and GDS.
+     - Setup and hold (both modes, flow SDC with the scan enable free) are repaired on the placed ECO cells before routing, and a second repair on extracted wires is routed incrementally before fill.
+     - sign-off slack, routing and lvs on the ECO database, ``make eco-own-checks`` (scan shift)
+     - open
+   * - R6.4
+     - medium
+     - With the interface document only patched, integration checks 1.1 against 1.0's text (ID 0x53450001, flags 0x0000 and checksum 0x610E expected where 0x4000 and 0x210E are sent).
+     - The documents describe 1.1 in place with the worked example and one sentence on 1.0.
+     - ``test=set_df`` (worked example), ``doc/interface.rst``
+     - fixed
+   * - R6.5
+     - high
+     - A router started on a routed database routes every net again from its guides (``runs/final-eco.rst``), which in run route-e reached 44.7 GB at half of its first pass.
+     - Before each detailed routing, every net that keeps its wires loses its guides, and the script stops when more than 3,000 nets are left to route. On the example design, 358 of 431 nets kept their wires unchanged that way.
+     - router calls in ``runs/eco1.rst``
+     - open
+   * - R6.6
+     - high
+     - The ECO's repairs read the flow SDC without propagated clocks, so hold on the new flops' scan links is judged with no skew.
+     - Clocks are propagated after the SDC is read, ahead of the parasitics.
+     - sign-off slack on the ECO database
+     - open
+   * - R6.7
+     - high
+     - The ``[frozen]`` table keeps the clock tree and placement with only filler cells excepted, so the 43 new sinks fail it, and the ECO's own targets are missing.
+     - The new flops, ``eco1_*`` cells and the cells the ECO took out are excepted by name, and cells added, removed, moved and nets rerouted are goals.
+     - sign-off frozen and goals
+     - open
+   * - R6.8
+     - medium
+     - In the second repair, cells placed in the first round are not locked and the nets to route are taken before legalisation, so a cell can move off its wires.
+     - Every cell placed before the second repair is locked, and the nets are taken after legalisation.
+     - sign-off routing and lvs
+     - open
+   * - R6.9
+     - medium
+     - The bench and the four-state bench expect ID 0x53450001, and no run covers DF.
+     - ``eco/03_bench.patch`` adds ``test=set_df`` and SET_DF in existing runs, and ``eco/04_fourstate.patch`` the new ID.
+     - sign-off bench, ``make eco-own-checks`` (four-state)
+     - fixed
