@@ -117,6 +117,23 @@ Each run is between 900 and 23,000 cycles, and all ten together take about 5 s i
      - alternation from a write, field widths and reserved bits, nothing written on SLVERR, a group reaches the macro only with its last word, every template bit reads back at 0 and at 1, the identifiers switch exactly once from the old count to the written value, a lookup after a counter write on an idle tunnel takes the written value, a counter read under the same traffic returns the written value plus a number of lookups that lies between those taken before the read and those taken before its response, each access answers within 48 cycles of being taken, DRAIN is set for every subport with an earlier packet in flight and clear only when they have left, no packet taken within 12 cycles after the idle cycle comes out later than the packet before it, the trials include both an access that used the idle cycle and one that needed a skipped read, and all 16 bank-1 rounds finish while input is still queued
      - accesses that meet
 
+Release 1.1 (ECO 1) keeps this bench as a patch, ``eco/03_bench.patch`` with the model in ``eco/02_model.patch``, which ``make eco-src`` applies to the copy in ``build/eco1/src``.
+It adds an eleventh run, ``+test=set_df``, and sets SET_DF on some tunnels of ``workload``, ``latency``, ``frag_lanes`` and ``random`` (drawn from a generator of its own, so the other draws stay as they were).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks beyond the common ones
+     - covers
+   * - ``+test=set_df``
+     - the worked checksum example with SET_DF 0 and 1, IPv4 fragment sets with SET_DF 1 on five profiles (one with the IP header across the beat boundary), IPv6 profiles with SET_DF 1, drops with SET_DF 1, packets at and one byte over the MTU, the offset sweep with SET_DF on, and two SET_DF writes under full-rate traffic, each between two counter writes to the same tunnel
+     - ID reads 0x53450002, flags and offset and checksum 0x4000 and 0x210E with SET_DF and 0x0000 and 0x610E without, every fragment and every IPv6 frame without DF, and DF changing exactly once between the two identifier jumps around each SET_DF write
+     - R6.4, R6.9
+
+On 1.0's RTL with only the bench and model patches applied, nine of the eleven runs fail (the ID in ``reset_core``, ``reset_axi`` and ``tables``, DF missing in the others), and with the RTL patch all eleven pass in about 6 s of simulation, with ``FIGURE throughput_pct`` 100 and ``FIGURE latency_cycles`` 9 as in release 1.0.
+
 Three parts of those runs need a word more.
 
 The offset sweep puts the IP header at every even offset O from 0 to 86.
