@@ -169,10 +169,11 @@ ECO1_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_CAP
   ECO_FINAL_SETUP_MARGIN=2 ECO_FINAL_HOLD_MARGIN=2
 
 # Drivers of the four frame engines' pick inputs, by instance and pin, from 1.0's synthesized
-# netlist: repair renamed two of the nets
-ECO_PICK_DRIVERS = u_scheduler/_0475_:Y,u_scheduler/_0484_:Y,u_scheduler/_0490_:Y,u_scheduler/_0462_:Y
+# netlist. Repair renamed two of the nets, and the flow's buffer removal took out the two buffers
+# that drive them in synthesis, so those two are named by the gate ahead of the buffers.
+ECO_PICK_DRIVERS = u_scheduler/_0473_:Y,u_scheduler/_0484_:Y,u_scheduler/_0490_:Y,u_scheduler/_0460_:Y
 
-.PHONY: eco-src eco-synth eco-logic eco-registers eco-trial eco-route eco-final eco-views eco-own-checks eco-image
+.PHONY: eco-src eco-synth eco-logic eco-registers eco-trial eco-place eco-drt eco-route eco-final eco-views eco-own-checks eco-image
 
 eco-src:
 	@scripts/stage eco-src eco/make_source.sh $(wildcard eco/*.patch) rtl tb model tests constraints flow scripts design.json Makefile -- \
@@ -200,15 +201,29 @@ eco-trial: eco-registers eco-logic
 	ECO_CHECK="$(ECO_COMPARE) --gold $(ECO_SYNTH) --gate $(ECO_DIR)/trial/edited.v --expected /dev/null --work $(ECO_DIR)/trial/check --report $(ECO_DIR)/trial/check.rpt" \
 	  openroad -no_init -exit -threads 4 eco/eco1.tcl
 
-eco-route: final eco-registers eco-logic
-	@scripts/stage eco-route $(STAMPS)/final $(ECO_SYNTH) eco/registers.txt $(ECO_DIR)/eco1_logic.json eco/eco1.tcl eco/eco1_layout.tcl \
-	  eco/compare_registers.py flow/config.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/extract.tcl $(SDC) -- \
-	  sh -c 'mkdir -p $(ECO_RESULTS) $(ECO_DIR) && cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+# Edits, placement and repair, incremental global routing: the placed ECO database
+eco-place: final eco-registers eco-logic
+	@scripts/stage eco-place $(STAMPS)/final $(ECO_SYNTH) eco/registers.txt $(ECO_DIR)/eco1_logic.json eco/eco1.tcl eco/eco1_layout.tcl \
+	  eco/compare_registers.py flow/config.mk flow/fastroute.tcl flow/pre_global_route.tcl $(SDC) -- \
+	  sh -c 'mkdir -p $(ECO_RESULTS) $(ECO_DIR) && \
 	  ECO_MODE=layout ECO_START_ODB=$(RESULTS)/6_final.odb ECO_START_SPEF=$(RESULTS)/6_final.spef \
-	  ECO_PATCH_JSON=$(ECO_DIR)/eco1_logic.json ECO_REGISTERS=eco/registers.txt ECO_OUT_ODB=$(ECO_RESULTS)/5_route.odb \
+	  ECO_PATCH_JSON=$(ECO_DIR)/eco1_logic.json ECO_REGISTERS=eco/registers.txt ECO_OUT_ODB=$(ECO_RESULTS)/5_1_eco1_grt.odb \
 	  ECO_NETLIST=$(ECO_DIR)/edited.v ECO_REPORT=$(ECO_REPORTS)/eco1.rpt ECO_PICK_DRIVERS="$(ECO_PICK_DRIVERS)" \
 	  ECO_CHECK="$(ECO_COMPARE) --gold $(ECO_SYNTH) --gate $(ECO_DIR)/edited.v --expected /dev/null --ignore-pins SE,SI --ignore-ports scan_out --work $(ECO_DIR)/check --report $(ECO_DIR)/check.rpt" \
-	  $(ECO1_SETTINGS) $(ORFS_ECO) run RUN_SCRIPT=eco/eco1.tcl RUN_LOG_NAME_STEM=5_eco1'
+	  $(ECO1_SETTINGS) $(ORFS_ECO) run RUN_SCRIPT=eco/eco1.tcl RUN_LOG_NAME_STEM=5_1_eco1'
+
+# Detailed routing of the changed nets, in a session of its own
+eco-drt: eco-place
+	@scripts/stage eco-drt $(STAMPS)/eco-place eco/eco1_route.tcl -- \
+	  sh -c 'ECO_GRT_ODB=$(ECO_RESULTS)/5_1_eco1_grt.odb ECO_ROUTED_ODB=$(ECO_RESULTS)/5_2_eco1_route.odb \
+	  $(ORFS_ECO) run RUN_SCRIPT=eco/eco1_route.tcl RUN_LOG_NAME_STEM=5_2_eco1_route'
+
+# Timing on extracted wires, fill cells: the variant's route stage database
+eco-route: eco-drt
+	@scripts/stage eco-route $(STAMPS)/eco-drt eco/eco1_finish.tcl flow/extract.tcl $(SDC) -- \
+	  sh -c 'cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && ECO_ROUTED_ODB=$(ECO_RESULTS)/5_2_eco1_route.odb \
+	  ECO_OUT_ODB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_RESULTS)/5_2_eco1_route.spef \
+	  $(ORFS_ECO) run RUN_SCRIPT=eco/eco1_finish.tcl RUN_LOG_NAME_STEM=5_3_eco1_finish'
 
 # Metal fill, the final stage's report and threshold swaps (flow/final_eco.tcl), GDS
 eco-final: eco-route

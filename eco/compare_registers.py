@@ -244,6 +244,8 @@ def main():
                 body.append(f"  wire \\{side}_out_{bare} ;")
     ignored_ports = tuple(p for p in args.ignore_ports.split(",") if p)
     declared_out = set(re.findall(r"output\s+(?:\[\d+:\d+\]\s+)?(\\\S+ |\S+?)\s*;", text))
+    declared_outputs = {side: set(re.findall(r"output\s+(?:\[\d+:\d+\]\s+)?(\\\S+ |\S+?)\s*;",
+                                             (work / f"{side}_cut.v").read_text())) for side in ("gold", "gate")}
     top_out = [p for p in wires if p in declared_out and "/" not in p
                and not (ignored_ports and p.strip().lstrip("\\").startswith(ignored_ports))]
     lines += body
@@ -257,6 +259,10 @@ def main():
             elif port in top_out:
                 items.append(f".{port}(\\{side}_po_{bare} )")
                 lines.append(f"  wire {'[' + widths[port] + ':0] ' if port in widths else ''}\\{side}_po_{bare} ;")
+            elif port in declared_outputs[side]:
+                # An output left out of the comparison gets a wire of its own on each side
+                items.append(f".{port}(\\{side}_unused_{bare} )")
+                lines.append(f"  wire {'[' + widths[port] + ':0] ' if port in widths else ''}\\{side}_unused_{bare} ;")
             else:
                 items.append(f".{port}({port})")
         lines.append(f"  {side} u_{side} ({', '.join(items)});")

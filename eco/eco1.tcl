@@ -345,7 +345,15 @@ for {set j 0} {$j < 16} {incr j} {
   dict set bindings check_d\[$j\] $net
   lappend checks [add_flop [listed_new u_scheduler/ident_check\[$j\]] u_scheduler/issue_fields_q\[[expr {25 + $j}]\] $net]
 }
-place_patch eco1_issue issue $bindings [place_of $issue_df]
+# The adder sits among the identification registers that it reads and loads
+set sum_x 0
+set sum_y 0
+for {set j 0} {$j < 16} {incr j} {
+  lassign [place_of [register u_scheduler/issue_fields_q\[[expr {25 + $j}]\]]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+place_patch eco1_issue issue $bindings [list [expr {$sum_x / 16}] [expr {$sum_y / 16}]]
 
 # Header builder: DF bit of the flags byte, read-cycle register
 set flags_d [new_net eco1_flags_d]

@@ -55,5 +55,26 @@ reason = "every register is a 32-bit word, so the byte offset within the word is
 [frozen]
 start = "$work/results/asap7/sundew_enc/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "DECAP*"]
-reason = "filler cells are taken out for the edits and routing and placed again afterwards"
+except = ["FILLER*", "DECAP*", "u_plan/set_df*", "*entry_plan?175?*", "*kept_q?96?*", "u_scheduler/issue_fields_q?129?*",
+  "u_scheduler/ident_check*", "u_header_build/fields_q?279?*"]
+reason = "filler cells are taken out for the edits and routing and placed again afterwards; the 43 new flops of eco/registers.txt are new sinks of the clock nets of their neighbours"
+
+# The ECO's own targets, from the listed change: 43 new flops and 254 logic cells of the patch
+# (eco/eco1_logic.v mapped, one copy a site, with the 16 inverters of the identification copy),
+# room for the repairs' buffers, the buffers that the moved loads leave behind, and the nets of
+# all of these. A start cell moves only when repair resizes it.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500

@@ -1,0 +1,103 @@
+eco1: ECO 1, the outer DF flag, on release 1.0's routed database
+=================================================================
+
+Release 1.0 is commit e036fc7, backed by run rel7.
+ECO 1 makes TUNNEL[t].CONFIG bit 28 into SET_DF, which sets DF in the outer IPv4 header of a packet that is sent whole, and moves the ID to 0x53450002.
+The RTL, model and bench changes are patches in ``eco/``, applied by ``make eco-src`` to a copy of the tree in ``build/eco1/src``, which ``make eco-synth`` synthesises exactly as release 1.0 was.
+``eco/eco1.tcl`` then makes the change as named edits on rel7's ``6_final.odb`` in the flow variant ``eco1``, so 1.0's database is only read.
+All runs below are in the rel7 build folder, whose 1.0 stages print up to date at this commit.
+
+Registers whose next state changes
+----------------------------------
+
+``eco/compare_registers.py`` flattens both synthesized netlists, cuts every flop, clock gate and macro, and proves each register's next-state function and each output equal or not (ABC: SAT sweeping, then one SAT call per output left).
+Against release 1.0 it finds exactly the list in ``eco/registers.txt``::
+
+    compared 26250 cut points and ports; 50 left after SAT sweeping
+    changed 50, new 43, removed 0
+    REGISTERS PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - why
+   * - ``u_header_build/header[8k+6]``, k = 0, 2, ..., 62
+     - 32 changed
+     - bit 6 of an even lane can carry DF (lane O + 6)
+   * - ``u_header_build/fields_q[323..338]`` (field sum)
+     - 16 changed
+     - the header-read sum reads the identification copy
+   * - ``u_control/u_csr/core_data[0]``, ``[1]``
+     - 2 changed
+     - ID 0x53450002
+   * - ``u_scheduler/ident_check[15:0]``
+     - 16 new
+     - identification plus DF's checksum share, issue stage
+   * - ``g_queue[s].u_skid_queue/g_entry[i].entry_plan[175]``
+     - 20 new
+     - DF at the most significant end of each queue entry's plan
+   * - ``u_scheduler/g_subport[s].u_engine/kept_q[96]``
+     - 4 new
+     - DF in each frame engine's packet copy
+   * - ``u_scheduler/issue_fields_q[129]``, ``u_plan/set_df``, ``u_header_build/fields_q[279]``
+     - 3 new
+     - DF in the issue register, SET_DF of the looked-up tunnel, DF bit of the flags byte (a constant flop that 1.0's synthesis removed)
+
+With an empty list the same run fails with ``REGISTERS FAIL`` and one line for each of the 93 registers (run of 2026-12-25, before the list was written), which is the check's failing case.
+
+Trial of the edits
+------------------
+
+``make eco-trial`` runs the edits alone on 1.0's synthesized database (``1_synth.odb``) and compares the edited netlist with the new synthesis: 254 logic cells and 43 flops added, 57 gate inputs of the field sum moved to the identification copy, 1 buffer swept, and ``changed 0, new 0, removed 0``, ``REGISTERS PASS``.
+
+Runs on the routed database
+---------------------------
+
+Every run reads rel7's ``6_final.odb`` and ``6_final.spef``, removes the 181,338 filler cells (the database has no metal fill), makes the edits and compares the edited netlist with the new synthesis before anything is placed or routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - what happened
+     - fix
+   * - 1
+     - stopped at the edits: ``no instance u_scheduler/_0475_``. Two of the four engines' pick nets were renamed by repair, and the flow's buffer removal had taken out the synthesis buffers that the script named instead
+     - the gates ahead of those buffers (``_0473_``, ``_0460_``) name the nets (``ECO_PICK_DRIVERS`` in the Makefile)
+   * - 2
+     - the comparison failed with 291 registers all over the block: the miter tied each side's ``scan_out`` ports to one wire, so the synthesized netlist's constant 0 overrode the chain ends of the routed one
+     - outputs left out of the comparison get a wire of their own on each side
+   * - 3
+     - comparison passed (``changed 0``), but timing before repair read -401 ps of hold at 8,351 endpoints: the flow SDC was read without ``::clock_tree_built``, so the port budgets counted from an ideal clock
+     - parasitics, then the flag and the SDC, then the parasitics again, as in the route stage's ECO
+   * - 4
+     - timing right, but setup repair stopped with ``GRT-0703`` when its buffer removal met a routed net under incremental global routing
+     - ``repair_timing -skip_buffer_removal``, and the identification adder placed among the registers it reads
+   * - 5
+     - edits, comparison and repair as below; the router, called in the same session, had 22.5 GB at 10% of its first pass and 32.8 GB at 20% (the full route of rel7 had 12.3 GB and 18.4 GB there), and the session stood at 35.4 GB when it was stopped, 16 min into the pass, before the machine's 47 GB ran out
+     - the ECO split into three stages with a database each: edits, repair and incremental global routing (``eco-place``), detailed routing alone in a session that loads nothing else (``eco-drt``), extraction, timing and fill (``eco-route``)
+   * - 6
+     - the router session stopped at once: ``invalid command name "append_env_var"``
+     - the session sources the flow's utilities
+   * - 7
+     - see below
+     -
+
+In tries 5 to 7 (the same edits and repair each time), after the edits and before any repair, the new nets estimated from placement and the rest extracted::
+
+    slow setup -65.3 ps, slow hold -10.5 ps, fast hold -19.9 ps; setup endpoints 9, hold endpoints 3, slew pins 84
+
+The nine setup endpoints are ``u_scheduler/ident_check[6..14]`` (the carry of the +0x4000 into the upper bits), the hold endpoints three new flops with short paths.
+``repair_design`` inserted 24 buffers on 12 nets, setup repair at a 10 ps margin resized 32 cells (9 up, 23 threshold swaps) and inserted one buffer, and hold repair at 5 ps inserted 9 buffers::
+
+    After repair, before routing: slow setup 10.2 ps, slow hold 10.3 ps, fast setup 219.6 ps, fast hold 5.0 ps
+
+Incremental global routing, and the cells against rel7 at that point::
+
+    Wires removed from 1385 nets; incremental global routing took the wires of 31 more; 1753 nets to route
+    Cells against the start: 333 added, 1 removed, 13 resized, 0 moved, 189 reconnected
+
+Every net that keeps its wires has its guides cleared before the router runs, because a router started on a routed database routes every net with guides again (``runs/final-eco.rst``).
+On the flow's example design (ORFS ``gcd``, routed, ten cells resized in a fresh session and legalised without locking, so that global routing took the wires of 81 more nets), 358 of its 431 nets kept their wires unchanged through such a router call, and all nets were routed after it.

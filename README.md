@@ -29,6 +29,16 @@ At that commit `make NUM_CORES=12 final` in the rel7 clone printed every stage u
 Its flow inputs are those of commit c95a8f6, and the commits since change only documents, CI, the testbench, the pending list, the record and a Makefile hook that is empty for the flow (`CI_PLACE_SETTINGS`, which leaves every stage hash as it was).
 The hand-off views are built by `make views` from the routed database into `build/` and are not committed (record `runs/views-rel7.rst`).
 
+## Release 1.1 (ECO 1): the outer DF flag
+
+Release 1.1 makes TUNNEL[t].CONFIG bit 28 into SET_DF, so that an outer IPv4 packet sent whole carries DF (flags and offset 0x4000, checksum covering it), and moves the ID to 0x53450002 (`doc/interface.rst`).
+It is a functional ECO on release 1.0, which stays as it is: `eco/*.patch` change RTL, model and benches in a copy of the tree (`make eco-src`), the copy is synthesised as 1.0 was (`make eco-synth`), `eco/compare_registers.py` holds the two netlists to the list of changed registers in `eco/registers.txt` (50 changed, 43 new), and `eco/eco1.tcl` makes the change as named edits on rel7's routed database in a flow variant of its own (`eco1`).
+Its sign-off configuration is `signoff/sundew_enc_eco1.toml` with the locked `signoff/sundew_enc_eco1.limits.toml` (1.0's limits), a `[frozen]` table against rel7's database and the ECO's own goals.
+The record of the ECO's runs is `runs/eco1.rst`.
+
+State: **not signed off yet.** The edits on the routed database pass the register comparison against the new synthesis (0 registers differ), and repair before routing ends at setup +10.2 ps and hold +5.0 ps on estimated wires; detailed routing of the 1,753 changed nets and the sign-off of the ECO database are in progress (see `runs/eco1.rst`).
+The bench of 1.1 (11 runs) passes with latency 9 cycles and throughput 100%, coverage and mutants pass on the ECO configuration, and CI runs its lock, design and bench checks.
+
 ## RTL freeze
 
 The RTL is frozen at commit 0760e8e, and no RTL change was needed since.
