@@ -548,15 +548,15 @@ The run record ``runs/eco1.rst`` holds the figures.
    * - R6.5
      - high
      - A router started on a routed database routes every net again from its guides (``runs/final-eco.rst``), which in run route-e reached 44.7 GB at half of its first pass.
-     - Before each detailed routing, every net that keeps its wires loses its guides, and the script stops when more than 3,000 nets are left to route. On the example design, 358 of 431 nets kept their wires unchanged that way.
+     - Before each detailed routing, every net that keeps its wires loses its guides, and the script stops when more than 3,000 nets are left to route. The router runs in a session of its own: in the editing session, with timing views and parasitics loaded, it had 35.4 GB at 20% of its first pass and was stopped.
      - router calls in ``runs/eco1.rst``
      - open
    * - R6.6
      - high
-     - The ECO's repairs read the flow SDC without propagated clocks, so hold on the new flops' scan links is judged with no skew.
-     - Clocks are propagated after the SDC is read, ahead of the parasitics.
-     - sign-off slack on the ECO database
-     - open
+     - The ECO's repairs read the flow SDC as if the tree were not built, so the port budgets count from an ideal clock: a first run read -401 ps of hold at 8,351 endpoints before any repair.
+     - Parasitics are read, then the SDC with ``::clock_tree_built`` set and clocks propagated, then the parasitics again, as in the route stage's ECO.
+     - ``runs/eco1.rst`` (after repair: setup +10.2 ps, hold +5.0 ps on estimated wires), sign-off slack
+     - fixed
    * - R6.7
      - high
      - The ``[frozen]`` table keeps the clock tree and placement with only filler cells excepted, so the 43 new sinks fail it, and the ECO's own targets are missing.
@@ -566,9 +566,9 @@ The run record ``runs/eco1.rst`` holds the figures.
    * - R6.8
      - medium
      - In the second repair, cells placed in the first round are not locked and the nets to route are taken before legalisation, so a cell can move off its wires.
-     - Every cell placed before the second repair is locked, and the nets are taken after legalisation.
-     - sign-off routing and lvs
-     - open
+     - No cell is placed after routing. Violations left on the extracted wires go to the final stage's threshold swaps, which keep every footprint and wire.
+     - ``eco/eco1_finish.tcl``, sign-off routing and lvs
+     - fixed
    * - R6.9
      - medium
      - The bench and the four-state bench expect ID 0x53450001, and no run covers DF.
