@@ -198,6 +198,17 @@ Cells are placed standard cells without taps, and the SLVT share is counted the 
      - 293.8 x 196.0
      - 116,158
      - 1.6%
+   * - `eco1 <eco1.rst>`_
+     - 0760e8e with ``eco/01_rtl.patch``
+     - ECO 1 on rel7's routed database: edits, register comparison (0 differ), repair and incremental global routing; detailed routing of 1,753 nets not converged (11,078 violations after the first pass)
+     - +10.2 (before routing, estimates)
+     - 0.00
+     - +5.0 (before routing, FF)
+     - 
+     - not run
+     - 293.8 x 196.0
+     - 116,490
+     - 
 
 In place-3 the setup figures are those of the scan enable, which the flow SDC then timed at the functional period.
 Timed again with the corrected SDC, the same database gives -111.0 ps and -2.6 ns (see its record).

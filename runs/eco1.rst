@@ -82,8 +82,8 @@ Every run reads rel7's ``6_final.odb`` and ``6_final.spef``, removes the 181,338
      - the router session stopped at once: ``invalid command name "append_env_var"``
      - the session sources the flow's utilities
    * - 7
-     - see below
-     -
+     - the router alone reached its first pass's end; see below
+     - open
 
 In tries 5 to 7 (the same edits and repair each time), after the edits and before any repair, the new nets estimated from placement and the rest extracted::
 
@@ -101,3 +101,38 @@ Incremental global routing, and the cells against rel7 at that point::
 
 Every net that keeps its wires has its guides cleared before the router runs, because a router started on a routed database routes every net with guides again (``runs/final-eco.rst``).
 On the flow's example design (ORFS ``gcd``, routed, ten cells resized in a fresh session and legalised without locking, so that global routing took the wires of 81 more nets), 358 of its 431 nets kept their wires unchanged through such a router call, and all nets were routed after it.
+
+Router call (try 7)
+-------------------
+
+``make eco-drt`` on 12 threads, a session that loads only the database::
+
+    Database read, 1753 nets to route: 0.5 GB resident
+    pin access:  elapsed time = 00:12:58, memory = 1455 MB
+    iteration 0: 10% 00:07:19 16.2 GB, 20% 00:12:09 26.6 GB, 30% 00:15:24 29.6 GB, 50% 00:27:23 30.8 GB, 90% 00:50:12 32.0 GB
+    [INFO DRT-0199]   Number of violations = 11078.
+    [INFO DRT-0267] cpu time = 10:16:03, elapsed time = 00:54:00, memory = 29890.86 (MB), peak = 33475.81 (MB)
+
+.. list-table:: Violations after the first pass
+   :header-rows: 1
+
+   * - kind
+     - count
+   * - short
+     - 4,591
+   * - end-of-line keep-out
+     - 2,403
+   * - metal spacing
+     - 1,294
+   * - recheck
+     - 1,308
+   * - cut spacing (V3 to V6)
+     - 990
+   * - end of line
+     - 491
+   * - corner spacing
+     - 1
+
+The pass covers the whole die, as the route stage's own ECO router does (1 h 48 min and 41.7 GB in run route-i), so its time and memory do not follow the number of nets to route.
+Its 11,078 violations against 1,753 nets to route, most of them shorts and spacing on M2 to M6, point at the nets that kept their wires: without guides the router cannot move them, so a new cell whose pins lie under such a wire, or a new net that must cross one, can only be left in violation.
+The fix that follows from this is to take the wires, and keep the guides, of every net that runs over a new or moved cell or near a changed pin as well, so that the router may move them; it has not been tried.

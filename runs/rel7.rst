@@ -142,3 +142,9 @@ A later chain of ``make NUM_CORES=12 signoff`` at commit d092813, from an empty 
 Its tree stage split the same four clock nets (worst register clock-pin slew 38.6 ps), put clk_axi 6.7 ps after clk with 19 buffers and inserted 3,582 hold buffers, and sign-off's equivalence check on the tree database passed 6 of 6.
 Its global routing gave the resource table above with no overflow, and the repair after it added 93 hold buffers.
 The chain was stopped in detailed routing, because the whole of it (about 9.5 h) does not fit one working session, so routing, the final stage and sign-off were not run again on 12 threads.
+
+Stage stamps after release
+--------------------------
+
+On 2026-12-25 a dry-run script of the ECO's set-up deleted the stamps of rel7's set-up, floorplan, tree and final stages (it removed each stamp before it stopped).
+They were written again from the same hash of each stage's inputs and command line, and the stamps of the stages after them (synthesis, placement, the tree-stage equivalence and routing), which hash those stamps, all matched their stored values, so every stage of rel7 is up to date again at this commit and no database was touched.

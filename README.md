@@ -36,8 +36,24 @@ It is a functional ECO on release 1.0, which stays as it is: `eco/*.patch` chang
 Its sign-off configuration is `signoff/sundew_enc_eco1.toml` with the locked `signoff/sundew_enc_eco1.limits.toml` (1.0's limits), a `[frozen]` table against rel7's database and the ECO's own goals.
 The record of the ECO's runs is `runs/eco1.rst`.
 
-State: **not signed off yet.** The edits on the routed database pass the register comparison against the new synthesis (0 registers differ), and repair before routing ends at setup +10.2 ps and hold +5.0 ps on estimated wires; detailed routing of the 1,753 changed nets and the sign-off of the ECO database are in progress (see `runs/eco1.rst`).
-The bench of 1.1 (11 runs) passes with latency 9 cycles and throughput 100%, coverage and mutants pass on the ECO configuration, and CI runs its lock, design and bench checks.
+State: **not signed off.** Release 1.1 does not exist yet, and release 1.0 (commit e036fc7, run rel7) is the block that is handed off.
+The ECO stands at its detailed routing: the edits on rel7's database pass the register comparison against the new synthesis (0 registers differ), repair before routing ends at setup +10.2 ps and hold +5.0 ps on estimated wires, and the router's first pass over the 1,753 changed nets left 11,078 violations, most of them shorts against nets that kept their wires (`runs/eco1.rst`).
+Sign-off of the ECO database, its own checks and its views have not run.
+
+| target | specification | release 1.0 (rel7) | release 1.1 so far | source of the 1.1 figure |
+|---|---|---|---|---|
+| function | as specified | bench 10 of 10 runs | bench 11 of 11 runs (`test=set_df` added), 15 of 15 items | `signoff run signoff/sundew_enc_eco1.toml --only lock,design,bench` |
+| latency | at most 12 cycles | 9 | 9 | bench FIGURE line |
+| throughput | one beat a cycle | 100% | 100% | bench FIGURE line |
+| coverage | 90% lines and branches | 100%, 99.3% | 3 of 3 items pass | `--only coverage,mutants` on the ECO configuration |
+| mutants | | 28 of 30, 18 of 20 | 2 of 2 items pass, same survivors as 1.0 | same run |
+| registers changed | as listed | | 50 changed, 43 new, as `eco/registers.txt` | `make eco-registers` |
+| edited netlist against new synthesis | equal | | 0 registers differ | `make eco-place` (comparison in the script) |
+| setup at SS, hold at FF | met | +6.9 ps, +3.4 ps (sign-off) | +10.2 ps, +5.0 ps on placement estimates before routing | `make eco-place` |
+| routing | clean | 0 violations | 11,078 violations after the router's first pass, not finished | `make eco-drt`, `runs/eco1.rst` |
+| sign-off | SIGNOFF PASS | PASS, release bars met | not run | |
+
+![release 1.1 placed before detailed routing](runs/eco1_latest.png)
 
 ## RTL freeze
 
@@ -94,6 +110,9 @@ Every figure is from run rel7 (flow inputs of commit c95a8f6) and its sign-off a
 - The port register step after the tree calls procedures of sign-off's SDC library outside its documented interface, so a new version of that library can stop the tree stage.
 - CI places without the routability and timing loops (`CI_PLACE_SETTINGS`, `doc/own_checks.rst`), so its checks judge structure, not wire length or timing. The flow's own placement, whose routability loop ends short of its target in rel7, runs only in `make`.
 - Mutant survivors that no port-level test sees are explained in `doc/verification.rst` (28 of 30 caught, 18 of 20 in control logic).
+- Release 1.1 is not routed: the ECO router's first pass left 11,078 violations, because nets that keep their wires cannot be moved; the next try also frees the nets over the new cells (`runs/eco1.rst`).
+- The ECO names two of the engines' pick nets by gates of 1.0's synthesized netlist (`ECO_PICK_DRIVERS`); the script's register comparison stops the ECO if one no longer matches.
+- `eco/compare_registers.py` compares next-state functions with every register free, so it cannot use reachability, and it leaves out clock pins, scan pins and `scan_out`; sign-off's equivalence judges the rest.
 - The other open rows of the design review (R5.4, R5.9, R5.10 and R5.35 partly) are listed in `doc/design_review.rst` with their state.
 
 ## Tools
@@ -106,6 +125,7 @@ It also uses Yosys (with `read_slang`), OpenROAD-flow-scripts in `$FLOW_HOME`, V
 - Tests (what CI runs): `bash .ci/run` (9 of 9 in 1,288 s, about 21.5 min, on a clean clone with an empty HOME and an otherwise idle machine, against 2,232 s with the flow's own placement)
 - Front-end sign-off: `signoff run signoff/sundew_enc.toml --only lock,design,bench`
 - Flow: `make NUM_CORES=12` (synthesis to GDS; on the present machine the route stage alone took 6 h 25 min on 12 threads in rel7 (global routing 25 min, the router 3 h 20 min at 35.6 GB peak, the ECO with its second router the rest), the stages before it about 1 h and the final stage about 25 min); `make place` and the other stage targets stop earlier; `build/` should be a link to a cache folder
+- ECO 1 (release 1.1): `make NUM_CORES=12 eco-route` runs the patched copy, its synthesis, the register comparison, the edits and repair (`eco-place`), detailed routing (`eco-drt`) and the finishing step; `make eco-final` adds fill, the final stage and GDS; `make eco-trial` tries the edits alone on 1.0's synthesized database
 - Whole sign-off and the own checks: `make NUM_CORES=12 signoff` (views, `signoff run signoff/sundew_enc.toml`, then `make own-checks`; about 1 h 40 min on rel7); hand-off views alone: `make views`, read back by `make check-views`; the release bars: `signoff run signoff/sundew_enc.toml --release`, after a run with `--record`
 - Own checks: `make fourstate`, `make scan-shift`, `make check-clocks`, `make check-m7`, `make check-utilisation`, `make check-fail-once`
 
