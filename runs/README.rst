@@ -200,7 +200,7 @@ Cells are placed standard cells without taps, and the SLVT share is counted the 
      - 1.6%
    * - `eco1 <eco1.rst>`_
      - 0760e8e with ``eco/01_rtl.patch``
-     - ECO 1 on rel7's routed database: edits, register comparison (0 differ), repair and incremental global routing; detailed routing of 1,753 nets not converged (11,078 violations after the first pass)
+     - ECO 1 on rel7's routed database: edits, register comparison (0 differ), repair and incremental global routing; detailed routing of 1,753 nets not finished (11,078 violations after the first pass, 1,524 after the second)
      - +10.2 (before routing, estimates)
      - 0.00
      - +5.0 (before routing, FF)

@@ -133,6 +133,20 @@ Router call (try 7)
    * - corner spacing
      - 1
 
+The second pass brought the count down to 1,524 in 46 min (peak 35.0 GB)::
+
+    [INFO DRT-0199]   Number of violations = 1524.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0     10      0     12      0     85      0     21
+    EOL                  0     20      0     13      0      4      0      2      0      1      0
+    Metal Spacing      319    492      0     11      0      3      0      3      0      8      0
+    Recheck              5     50      0     30      0      4      0      0      0      0      0
+    Short                0    190      4     15      0      8      0      9      0      4      0
+    eolKeepOut           0    117      0     39      0     24      0     12      0      9      0
+
+The 319 M1 spacing violations are the same number after both passes, and the router, which routes from M2 up, cannot change M1, so they come from the cells' own M1 next to the new cells and need a look at the placement, not more passes.
+The run was left going at the end of this working session, which ends every process, so its later passes are not recorded and the ECO database was not written.
+
 The pass covers the whole die, as the route stage's own ECO router does (1 h 48 min and 41.7 GB in run route-i), so its time and memory do not follow the number of nets to route.
 Its 11,078 violations against 1,753 nets to route, most of them shorts and spacing on M2 to M6, point at the nets that kept their wires: without guides the router cannot move them, so a new cell whose pins lie under such a wire, or a new net that must cross one, can only be left in violation.
 The fix that follows from this is to take the wires, and keep the guides, of every net that runs over a new or moved cell or near a changed pin as well, so that the router may move them; it has not been tried.

@@ -37,7 +37,7 @@ Its sign-off configuration is `signoff/sundew_enc_eco1.toml` with the locked `si
 The record of the ECO's runs is `runs/eco1.rst`.
 
 State: **not signed off.** Release 1.1 does not exist yet, and release 1.0 (commit e036fc7, run rel7) is the block that is handed off.
-The ECO stands at its detailed routing: the edits on rel7's database pass the register comparison against the new synthesis (0 registers differ), repair before routing ends at setup +10.2 ps and hold +5.0 ps on estimated wires, and the router's first pass over the 1,753 changed nets left 11,078 violations, most of them shorts against nets that kept their wires (`runs/eco1.rst`).
+The ECO stands at its detailed routing: the edits on rel7's database pass the register comparison against the new synthesis (0 registers differ), repair before routing ends at setup +10.2 ps and hold +5.0 ps on estimated wires, and the router's first two passes over the 1,753 changed nets left 11,078 and then 1,524 violations, 319 of them M1 spacing that the router cannot change; routing was not finished (`runs/eco1.rst`).
 Sign-off of the ECO database, its own checks and its views have not run.
 
 | target | specification | release 1.0 (rel7) | release 1.1 so far | source of the 1.1 figure |
@@ -50,7 +50,7 @@ Sign-off of the ECO database, its own checks and its views have not run.
 | registers changed | as listed | | 50 changed, 43 new, as `eco/registers.txt` | `make eco-registers` |
 | edited netlist against new synthesis | equal | | 0 registers differ | `make eco-place` (comparison in the script) |
 | setup at SS, hold at FF | met | +6.9 ps, +3.4 ps (sign-off) | +10.2 ps, +5.0 ps on placement estimates before routing | `make eco-place` |
-| routing | clean | 0 violations | 11,078 violations after the router's first pass, not finished | `make eco-drt`, `runs/eco1.rst` |
+| routing | clean | 0 violations | 1,524 violations after the router's second pass (11,078 after the first), not finished | `make eco-drt`, `runs/eco1.rst` |
 | sign-off | SIGNOFF PASS | PASS, release bars met | not run | |
 
 ![release 1.1 placed before detailed routing](runs/eco1_latest.png)
@@ -110,7 +110,7 @@ Every figure is from run rel7 (flow inputs of commit c95a8f6) and its sign-off a
 - The port register step after the tree calls procedures of sign-off's SDC library outside its documented interface, so a new version of that library can stop the tree stage.
 - CI places without the routability and timing loops (`CI_PLACE_SETTINGS`, `doc/own_checks.rst`), so its checks judge structure, not wire length or timing. The flow's own placement, whose routability loop ends short of its target in rel7, runs only in `make`.
 - Mutant survivors that no port-level test sees are explained in `doc/verification.rst` (28 of 30 caught, 18 of 20 in control logic).
-- Release 1.1 is not routed: the ECO router's first pass left 11,078 violations, because nets that keep their wires cannot be moved; the next try also frees the nets over the new cells (`runs/eco1.rst`).
+- Release 1.1 is not routed: the ECO router's second pass still left 1,524 violations (319 of them M1 spacing next to new cells, which routing cannot change), and a pass over the whole die takes 46 to 54 min and about 35 GB (`runs/eco1.rst`).
 - The ECO names two of the engines' pick nets by gates of 1.0's synthesized netlist (`ECO_PICK_DRIVERS`); the script's register comparison stops the ECO if one no longer matches.
 - `eco/compare_registers.py` compares next-state functions with every register free, so it cannot use reachability, and it leaves out clock pins, scan pins and `scan_out`; sign-off's equivalence judges the rest.
 - The other open rows of the design review (R5.4, R5.9, R5.10 and R5.35 partly) are listed in `doc/design_review.rst` with their state.
