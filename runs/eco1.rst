@@ -144,7 +144,7 @@ The second pass brought the count down to 1,524 in 46 min (peak 35.0 GB)::
     Short                0    190      4     15      0      8      0      9      0      4      0
     eolKeepOut           0    117      0     39      0     24      0     12      0      9      0
 
-The 319 M1 spacing violations are the same number after both passes, and the router, which routes from M2 up, cannot change M1, so they come from the cells' own M1 next to the new cells and need a look at the placement, not more passes.
+The 319 M1 spacing violations are the same number after both passes, and the router, which routes from M2 up, cannot change M1. They most likely come from the cells' own M1 where new cells stand next to old ones, which has not been checked; more passes will not remove them.
 The run was left going at the end of this working session, which ends every process, so its later passes are not recorded and the ECO database was not written.
 
 The pass covers the whole die, as the route stage's own ECO router does (1 h 48 min and 41.7 GB in run route-i), so its time and memory do not follow the number of nets to route.

@@ -110,7 +110,7 @@ Every figure is from run rel7 (flow inputs of commit c95a8f6) and its sign-off a
 - The port register step after the tree calls procedures of sign-off's SDC library outside its documented interface, so a new version of that library can stop the tree stage.
 - CI places without the routability and timing loops (`CI_PLACE_SETTINGS`, `doc/own_checks.rst`), so its checks judge structure, not wire length or timing. The flow's own placement, whose routability loop ends short of its target in rel7, runs only in `make`.
 - Mutant survivors that no port-level test sees are explained in `doc/verification.rst` (28 of 30 caught, 18 of 20 in control logic).
-- Release 1.1 is not routed: the ECO router's second pass still left 1,524 violations (319 of them M1 spacing next to new cells, which routing cannot change), and a pass over the whole die takes 46 to 54 min and about 35 GB (`runs/eco1.rst`).
+- Release 1.1 is not routed: the ECO router's second pass still left 1,524 violations (319 of them M1 spacing, most likely next to new cells, which routing cannot change), and a pass over the whole die takes 46 to 54 min and about 35 GB (`runs/eco1.rst`).
 - The ECO names two of the engines' pick nets by gates of 1.0's synthesized netlist (`ECO_PICK_DRIVERS`); the script's register comparison stops the ECO if one no longer matches.
 - `eco/compare_registers.py` compares next-state functions with every register free, so it cannot use reachability, and it leaves out clock pins, scan pins and `scan_out`; sign-off's equivalence judges the rest.
 - The other open rows of the design review (R5.4, R5.9, R5.10 and R5.35 partly) are listed in `doc/design_review.rst` with their state.
