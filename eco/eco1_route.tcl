@@ -1,8 +1,10 @@
 # ECO 1: detailed routing of the nets that have guides, in a session of its own
 # ECO_GRT_ODB  placed and globally routed ECO database (eco/eco1.tcl); ECO_ROUTED_ODB  result
+# ECO_START_ODB  release 1.0's routed database, to tell the new and resized cells
+# ECO_PREP_ODB  the database as handed to the router (wires freed, guides made), for inspection
 # Nothing but the database is loaded: the editing session's timing views and parasitics took about
 # 8 GB, and the router's own memory grows to about 30 GB on this block.
-foreach name {ECO_GRT_ODB ECO_ROUTED_ODB} {
+foreach name {ECO_GRT_ODB ECO_ROUTED_ODB ECO_START_ODB ECO_PREP_ODB} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "Error: eco/eco1_route.tcl needs $name"
     exit 1
@@ -31,13 +33,17 @@ memory_note "Database read, $to_route nets to route"
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt
+# Markers are written after every pass, so that a run that stops still shows where they lie
+lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -drc_report_iter_step 1
+
+source eco/eco1_free_nets.tcl
+write_db $::env(ECO_PREP_ODB)
 
 set started [clock seconds]
 set route_log ""
