@@ -145,8 +145,44 @@ The second pass brought the count down to 1,524 in 46 min (peak 35.0 GB)::
     eolKeepOut           0    117      0     39      0     24      0     12      0      9      0
 
 The 319 M1 spacing violations are the same number after both passes, and the router, which routes from M2 up, cannot change M1. They most likely come from the cells' own M1 where new cells stand next to old ones, which has not been checked; more passes will not remove them.
-The run was left going at the end of this working session, which ends every process, so its later passes are not recorded and the ECO database was not written.
+The third pass did not finish: at 90% (16 min in) the router stopped with an error, so the ECO database was not written::
+
+    Completing 80% with 1253 violations.
+    [ERROR DRT-1231] Pin g_queue\[2\].u_skid_queue/g_entry\[0\].beat\[422\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin g_queue\[0\].u_skid_queue/g_entry\[1\].entry_plan\[11\]$_DFF_P_/SE does not have access point
+
+Neither flop is new or next to a new cell, and both nets (``net18064``, ``net17645``) kept their wires.
+The scan flop's SE pin has an M2 shape along the cell besides its M1 part, and the kept wire of ``net17645`` lands on that M2 shape at its far end from the pin's preferred access point.
+The router names a pin so when a routing window holds a wire that touches the pin but none of the pin's access points, which it computes again in each session, for all cells.
 
 The pass covers the whole die, as the route stage's own ECO router does (1 h 48 min and 41.7 GB in run route-i), so its time and memory do not follow the number of nets to route.
 Its 11,078 violations against 1,753 nets to route, most of them shorts and spacing on M2 to M6, point at the nets that kept their wires: without guides the router cannot move them, so a new cell whose pins lie under such a wire, or a new net that must cross one, can only be left in violation.
-The fix that follows from this is to take the wires, and keep the guides, of every net that runs over a new or moved cell or near a changed pin as well, so that the router may move them; it has not been tried.
+The fix that follows from this is to take the wires, and keep the guides, of every net that runs over a new or moved cell or near a changed pin as well, so that the router may move them; try 8 does it.
+
+Router call (try 8)
+-------------------
+
+Commit caa7c72, ``make eco-drt`` on 12 threads, from the same placed database.
+Before the router, ``eco/eco1_free_nets.tcl`` takes the wires of three kinds of kept net and makes guides from those wires, so that the router's first passes route them again along their old course, to access points of its own session:
+
+- the two nets of the pins named by DRT-1231 in try 7;
+- nets with an M2 segment on a scan enable pin's M2 shape (the kind of pin that stopped try 7);
+- nets with M1 or M2 shapes over a new or resized cell or within 0.108 um of it (three M2 tracks).
+
+::
+
+    Cells new or resized against release 1.0: 346
+    Scan enable pins with an M2 shape: 39
+    Kept wires: 2 nets named by the router; 559 nets with an M2 segment on a scan enable pin's M2 shape; 1116 more nets have M1 or M2 wires within 0.108 um of a new or resized cell
+    Wires freed for rerouting along their old course: 1677 nets, 287760 guides
+
+Two wider rules were measured on the same database in a session without the router, and left out: every pin with an M2 shape (D and SI of the scan flops, XOR gates, full adders and more) freed 14,455 nets, and a wire that does not end on its pin's stored preferred access point matched 107,344 nets, since the router often reaches a pin at another of its access points.
+
+Frozen table against the database before routing
+-------------------------------------------------
+
+``signoff run --only frozen`` on a copy of the configuration that names ``5_1_eco1_prep.odb`` as the database (the copy was not kept), three times while the router of try 8 ran:
+
+- first: placement found 4 changes (the swept inverter ``u_header_build/_17337_``, removed; the resized buffers ``u_scheduler/place12040``, ``place12183`` and ``place12184``, moved by 0.05 to 0.59 um), clock tree 26 changes, and 6 excepted names matched nothing: the names that hold brackets are escaped in the database, which ``?`` did not stand for;
+- second, with those four cells excepted and ``??`` for each bracket: placement passed, clock tree still 26 changes;
+- third, with ``*`` for the brackets: placement and clock tree passed (4 and 43 changes allowed); only ``FILLER*`` and ``DECAP*`` matched nothing, since the check leaves fill out, and both were taken off the list.

@@ -55,9 +55,13 @@ reason = "every register is a 32-bit word, so the byte offset within the word is
 [frozen]
 start = "$work/results/asap7/sundew_enc/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "DECAP*", "u_plan/set_df*", "*entry_plan?175?*", "*kept_q?96?*", "u_scheduler/issue_fields_q?129?*",
-  "u_scheduler/ident_check*", "u_header_build/fields_q?279?*"]
-reason = "filler cells are taken out for the edits and routing and placed again afterwards; the 43 new flops of eco/registers.txt are new sinks of the clock nets of their neighbours"
+# Fill is not compared: on the database before routing, with every filler taken out, placement
+# found only the four changes listed here (signoff run --only frozen, run record eco1).
+# A '*' stands for the brackets of a flattened name, which the database escapes
+except = ["u_plan/set_df*", "*entry_plan*175*", "*kept_q*96*", "u_scheduler/issue_fields_q*129*",
+  "u_scheduler/ident_check*", "u_header_build/fields_q*279*",
+  "u_header_build/_17337_", "u_scheduler/place12040", "u_scheduler/place12183", "u_scheduler/place12184"]
+reason = "the 43 new flops of eco/registers.txt are new sinks of the clock nets of their neighbours; the inverter u_header_build/_17337_ lost its loads to the identification copy and was swept; setup repair resized the buffers place12040, place12183 and place12184, and legalisation moved them by 0.05 to 0.59 um"
 
 # The ECO's own targets, from the listed change: 43 new flops and 254 logic cells of the patch
 # (eco/eco1_logic.v mapped, one copy a site, with the 16 inverters of the identification copy),
