@@ -560,7 +560,7 @@ The run record ``runs/eco1.rst`` holds the figures.
    * - R6.7
      - high
      - The ``[frozen]`` table keeps the clock tree and placement with only filler cells excepted, so the 43 new sinks fail it, and the ECO's own targets are missing.
-     - The new flops, ``eco1_*`` cells and the cells the ECO took out are excepted by name, and cells added, removed, moved and nets rerouted are goals.
+     - The new flops, the swept inverter and the three resized buffers that legalisation moved are excepted by name, and cells added, removed, moved and nets rerouted are goals. Probed on the database before routing: placement and clock tree pass with those exceptions (fill is not compared).
      - sign-off frozen and goals
      - open
    * - R6.8

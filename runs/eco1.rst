@@ -186,3 +186,33 @@ Frozen table against the database before routing
 - first: placement found 4 changes (the swept inverter ``u_header_build/_17337_``, removed; the resized buffers ``u_scheduler/place12040``, ``place12183`` and ``place12184``, moved by 0.05 to 0.59 um), clock tree 26 changes, and 6 excepted names matched nothing: the names that hold brackets are escaped in the database, which ``?`` did not stand for;
 - second, with those four cells excepted and ``??`` for each bracket: placement passed, clock tree still 26 changes;
 - third, with ``*`` for the brackets: placement and clock tree passed (4 and 43 changes allowed); only ``FILLER*`` and ``DECAP*`` matched nothing, since the check leaves fill out, and both were taken off the list.
+
+Router passes of try 8
+----------------------
+
+Pin access took 10 min 39 s (12 threads), as in try 7. The passes, from ``build/flow/logs/asap7/sundew_enc/eco1/5_2_eco1_route.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time
+     - peak memory
+     - violations after it
+   * - 1 (first, incremental)
+     - 1 h 01 min
+     - 34.0 GB
+     - 29,313
+   * - 2 (incremental)
+     - 1 h 06 min
+     - 35.0 GB
+     - 2,375
+
+With twice the nets to route (3,430: 1,753 from the edits and 1,677 freed), the first pass left 2.6 times try 7's violations; the second brought them to 2,375 (try 7: 1,524).
+
+The markers of the second pass (``eco1_drc.rpt-1.rpt``, written by ``-drc_report_iter_step 1``) show what the 319 M1 spacing violations are: 330 M1 markers, each between a supply rail (VDD or VSS) and a clock net, on 177 nets, 166 of them nets that kept their wires, all with the tree's double-spacing rule, mostly the roots of the gated clocks (``clknet_0_*``).
+A typical one lies between the top of a rail at y = 135.279 um and a clock net's shape at 135.297 um: 18 nm, the layer's own spacing, but half of the rule's.
+These wires are release 1.0's, which passed sign-off (routing and the kit's DRC deck); the route stage's router ended on them with no violation.
+So the router of an ECO session holds kept wires of a net with a non-default rule to that rule against the rails, and cannot move them in its incremental passes.
+No check here was run to say why the route stage's router did not.
+Cell against cell M1 was measured as well, on the database before routing: of the 294 abutments of a new or resized cell, the smallest gap between two M1 shapes of signal pins or obstructions was 27 nm, as in a sample of 2,272 abutments of old cells, so the cells' own M1 is not the cause.
