@@ -215,4 +215,4 @@ A typical one lies between the top of a rail at y = 135.279 um and a clock net's
 These wires are release 1.0's, which passed sign-off (routing and the kit's DRC deck); the route stage's router ended on them with no violation.
 So the router of an ECO session holds kept wires of a net with a non-default rule to that rule against the rails, and cannot move them in its incremental passes.
 No check here was run to say why the route stage's router did not.
-Cell against cell M1 was measured as well, on the database before routing: of the 294 abutments of a new or resized cell, the smallest gap between two M1 shapes of signal pins or obstructions was 27 nm, as in a sample of 2,272 abutments of old cells, so the cells' own M1 is not the cause.
+Cell against cell M1 was measured as well, on the database before routing: of the 296 abutments of a new or resized cell, the smallest gap between two M1 shapes of signal pins or obstructions was 27 nm, as in a sample of 2,272 abutments of old cells, so the cells' own M1 is not the cause.
