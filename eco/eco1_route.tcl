@@ -1,10 +1,9 @@
 # ECO 1: detailed routing of the nets that have guides, in a session of its own
 # ECO_GRT_ODB  placed and globally routed ECO database (eco/eco1.tcl); ECO_ROUTED_ODB  result
-# ECO_START_ODB  release 1.0's routed database, to tell the new and resized cells
 # ECO_PREP_ODB  the database as handed to the router (wires freed, guides made), for inspection
 # Nothing but the database is loaded: the editing session's timing views and parasitics took about
 # 8 GB, and the router's own memory grows to about 30 GB on this block.
-foreach name {ECO_GRT_ODB ECO_ROUTED_ODB ECO_START_ODB ECO_PREP_ODB} {
+foreach name {ECO_GRT_ODB ECO_ROUTED_ODB ECO_PREP_ODB} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "Error: eco/eco1_route.tcl needs $name"
     exit 1
@@ -44,6 +43,9 @@ lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -drc_
 
 source eco/eco1_free_nets.tcl
 write_db $::env(ECO_PREP_ODB)
+# A last pass, so that the database is written and its markers can be read even if the router
+# does not reach zero (try 8 held 800 markers from its fourth pass on and was stopped)
+lappend route_args -droute_end_iter [env_or ECO_DRT_END_ITER 20]
 
 set started [clock seconds]
 set route_log ""
