@@ -207,6 +207,14 @@ Pin access took 10 min 39 s (12 threads), as in try 7. The passes, from ``build/
      - 1 h 06 min
      - 35.0 GB
      - 2,375
+   * - 3 (incremental)
+     - 26 min
+     - 35.0 GB
+     - 1,489
+   * - 4 (repair of markers)
+     - 12 min
+     - 35.0 GB
+     - 811: M1 spacing 319, M2 spacing 475, 17 others
 
 With twice the nets to route (3,430: 1,753 from the edits and 1,677 freed), the first pass left 2.6 times try 7's violations; the second brought them to 2,375 (try 7: 1,524).
 
@@ -216,3 +224,23 @@ These wires are release 1.0's, which passed sign-off (routing and the kit's DRC 
 So the router of an ECO session holds kept wires of a net with a non-default rule to that rule against the rails, and cannot move them in its incremental passes.
 No check here was run to say why the route stage's router did not.
 Cell against cell M1 was measured as well, on the database before routing: of the 296 abutments of a new or resized cell, the smallest gap between two M1 shapes of signal pins or obstructions was 27 nm, as in a sample of 2,272 abutments of old cells, so the cells' own M1 is not the cause.
+
+The fourth pass, the first that may move kept wires, cleared everything but 17 markers and the rail markers, which did not move at all.
+With the router's default of 64 passes and no database written before the last, the run was stopped at 30% of the fifth pass, about 3 h after it started.
+Since try 7 had routed without DRT-1231 in its first two passes and left fewer violations other than the rail markers after its second pass (about 710 against about 1,580), freeing the nets at new cells did not help.
+
+Router call (try 9)
+-------------------
+
+Commit ae00146, ``make eco-drt`` on 12 threads, from the same placed database:
+
+- the two named nets and the nets on scan enable pins' M2 shapes lose their wires, with guides from them, as in try 8;
+- the nets at new or resized cells keep their wires;
+- the tree's double-spacing rule is taken off the nets that keep their wires;
+- the router ends after its 20th pass at the latest, so that the database is written and its markers can be read.
+
+In a session without the router, on the same database::
+
+    Kept wires: 2 nets named by the router; 559 nets with an M2 segment on a scan enable pin's M2 shape
+    Wires freed for rerouting along their old course: 561 nets, 164322 guides
+    Double-spacing rule taken off 285 nets that keep their wires; kept on 0 nets routed again
