@@ -214,9 +214,9 @@ eco-place: final eco-registers eco-logic
 
 # Detailed routing of the changed nets, in a session of its own
 eco-drt: eco-place
-	@scripts/stage eco-drt $(STAMPS)/eco-place eco/eco1_route.tcl eco/eco1_free_nets.tcl -- \
+	@scripts/stage eco-drt $(STAMPS)/eco-place $(STAMPS)/final eco/eco1_route.tcl eco/eco1_free_nets.tcl -- \
 	  sh -c 'ECO_GRT_ODB=$(ECO_RESULTS)/5_1_eco1_grt.odb ECO_ROUTED_ODB=$(ECO_RESULTS)/5_2_eco1_route.odb \
-	  ECO_PREP_ODB=$(ECO_RESULTS)/5_1_eco1_prep.odb \
+	  ECO_START_ODB=$(RESULTS)/6_final.odb ECO_PREP_ODB=$(ECO_RESULTS)/5_1_eco1_prep.odb \
 	  $(ORFS_ECO) run RUN_SCRIPT=eco/eco1_route.tcl RUN_LOG_NAME_STEM=5_2_eco1_route'
 
 # Timing on extracted wires, fill cells: the variant's route stage database

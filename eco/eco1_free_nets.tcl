@@ -13,9 +13,11 @@
 #   and about 475 M2 spacing markers stayed through every pass of try 8. The rule is a routing
 #   preference, not a rule of the kit; a net that keeps its wires loses it here, and a net that
 #   is routed again keeps it.
-# A wider rule of try 8, freeing every net with M1 or M2 wires at a new or resized cell (1,116
-# nets), doubled the first pass's violations and is not used.
-# Needs: block (eco1_route.tcl).
+# - Kept M1 and M2 wires over or next to a new or resized cell crowd that cell's pins: without
+#   this rule (try 9) the router kept 173 markers, every one within 0.5 um of such a cell, from
+#   its fifth pass on; with it (try 8) 17 were left besides the rail markers after four passes.
+#   Those nets lose their wires too, with guides made from them.
+# Needs: block (eco1_route.tcl); ECO_START_ODB (release 1.0's routed database).
 
 if {[info commands env_or] eq ""} {
   proc env_or {name default} {
@@ -25,6 +27,28 @@ if {[info commands env_or] eq ""} {
     return $default
   }
 }
+
+# New and resized cells: against release 1.0's database, read into a second database
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO_START_ODB)
+set start_masters [dict create]
+foreach inst [[[$start_db getChip] getBlock] getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+odb::dbDatabase_destroy $start_db
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $inst
+  }
+}
+unset start_masters
+utl::report "Cells new or resized against release 1.0: [llength $changed_cells]"
+if {![llength $changed_cells]} {
+  utl::error FLW 964 "No new or resized cell found against $::env(ECO_START_ODB)"
+}
+
 
 # M2 shapes of the cells' scan enable pins (SE, the pins that stopped the router), by master and
 # pin, in the master's own coordinates. Taken over every pin with an M2 shape (D and SI of the scan
@@ -75,6 +99,35 @@ proc m2_pin_boxes {iterm} {
   return $boxes
 }
 
+# Kept wires on M1 and M2, and vias landing on them, over a new or resized cell or within the
+# margin beside it
+set margin [expr {int([env_or ECO_FREE_MARGIN 0.108] * [$block getDbUnitsPerMicron])}]
+set bucket_size 5000
+set buckets [dict create]
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set rect [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  for {set bx [expr {[lindex $rect 0] / $bucket_size}]} {$bx <= [lindex $rect 2] / $bucket_size} {incr bx} {
+    for {set by [expr {[lindex $rect 1] / $bucket_size}]} {$by <= [lindex $rect 3] / $bucket_size} {incr by} {
+      dict lappend buckets "$bx,$by" $rect
+    }
+  }
+}
+proc near_changed_cell {x0 y0 x1 y1} {
+  for {set bx [expr {$x0 / $::bucket_size}]} {$bx <= $x1 / $::bucket_size} {incr bx} {
+    for {set by [expr {$y0 / $::bucket_size}]} {$by <= $y1 / $::bucket_size} {incr by} {
+      if {![dict exists $::buckets "$bx,$by"]} continue
+      foreach rect [dict get $::buckets "$bx,$by"] {
+        lassign $rect rx0 ry0 rx1 ry1
+        if {$x0 < $rx1 && $x1 > $rx0 && $y0 < $ry1 && $y1 > $ry0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
 # Each shape of a wire as {layer other_layer xmin ymin xmax ymax kind}; a via gives one for each layer
 proc wire_shapes {wire} {
   set shapes {}
@@ -139,15 +192,44 @@ foreach net [$block getNets] {
     if {[dict exists $free [$net getName]]} break
   }
 }
+set low_layers [list [[ord::get_db_tech] findLayer M1] [[ord::get_db_tech] findLayer M2]]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $free [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set shapes [wire_shapes $wire]
+  set bx0 2147483647
+  set by0 2147483647
+  set bx1 -2147483647
+  set by1 -2147483647
+  foreach shape $shapes {
+    lassign $shape layer other x0 y0 x1 y1
+    set bx0 [expr {min($bx0, $x0)}]
+    set by0 [expr {min($by0, $y0)}]
+    set bx1 [expr {max($bx1, $x1)}]
+    set by1 [expr {max($by1, $y1)}]
+  }
+  if {![near_changed_cell $bx0 $by0 $bx1 $by1]} continue
+  foreach shape $shapes {
+    lassign $shape layer other x0 y0 x1 y1
+    if {$layer ni $low_layers} continue
+    if {[near_changed_cell $x0 $y0 $x1 $y1]} {
+      dict set free [$net getName] near
+      break
+    }
+  }
+}
 set by_m2_pin 0
 set by_name 0
+set by_nearness 0
 dict for {name reason} $free {
   switch $reason {
     m2_pin { incr by_m2_pin }
     named { incr by_name }
+    near { incr by_nearness }
   }
 }
-set line "Kept wires: $by_name nets named by the router; $by_m2_pin nets with an M2 segment on a scan enable pin's M2 shape"
+set line "Kept wires: $by_name nets named by the router; $by_m2_pin nets with an M2 segment on a scan enable pin's M2 shape; $by_nearness more nets have M1 or M2 wires within [format %.3f [expr {$margin / double([$block getDbUnitsPerMicron])}]] um of a new or resized cell"
 utl::report $line
 if {[dict size $free] > [env_or ECO_FREE_LIMIT 8000]} {
   utl::error FLW 965 "[dict size $free] nets to free is over the limit of [env_or ECO_FREE_LIMIT 8000]"

@@ -1,9 +1,10 @@
 # ECO 1: detailed routing of the nets that have guides, in a session of its own
 # ECO_GRT_ODB  placed and globally routed ECO database (eco/eco1.tcl); ECO_ROUTED_ODB  result
+# ECO_START_ODB  release 1.0's routed database, to tell the new and resized cells
 # ECO_PREP_ODB  the database as handed to the router (wires freed, guides made), for inspection
 # Nothing but the database is loaded: the editing session's timing views and parasitics took about
 # 8 GB, and the router's own memory grows to about 30 GB on this block.
-foreach name {ECO_GRT_ODB ECO_ROUTED_ODB ECO_PREP_ODB} {
+foreach name {ECO_GRT_ODB ECO_ROUTED_ODB ECO_START_ODB ECO_PREP_ODB} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "Error: eco/eco1_route.tcl needs $name"
     exit 1
