@@ -244,3 +244,33 @@ In a session without the router, on the same database::
     Kept wires: 2 nets named by the router; 559 nets with an M2 segment on a scan enable pin's M2 shape
     Wires freed for rerouting along their old course: 561 nets, 164322 guides
     Double-spacing rule taken off 285 nets that keep their wires; kept on 0 nets routed again
+
+Passes of try 9, from ``5_2_eco1_route.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time
+     - violations after it
+   * - 1
+     - 26 min (peak 31.9 GB)
+     - 19,485, none on M1
+   * - 2
+     - 27 min
+     - 1,597
+   * - 3
+     - 5 min
+     - 731
+   * - 4 to 11
+     - 1 to 5 min each
+     - 217, 194, 191, 180, 176, 176, 174, 173
+
+Without the double-spacing rule on the kept clock wires the rail markers were gone from the first pass, and each of the first two passes took under half of try 8's time.
+The 173 markers left after the eleventh pass (``eco1_drc.rpt-10.rpt``: 134 M2 shorts, 30 M2 end-of-line keep-out, 9 others) all lie within 0.5 um of a new or resized cell, 45 of them on a net of the patch; try 8, which freed the nets with M1 or M2 wires at those cells, had 17 markers besides the rail markers after four passes.
+The run was stopped in its twelfth pass, 1 h 20 min in, without a database.
+
+Router call (try 10)
+--------------------
+
+Commit 55047c6: the rules of try 8 (the two named nets, the nets on scan enable pins' M2 shapes, the nets with M1 or M2 wires within 0.108 um of a new or resized cell; 1,677 nets) with the double-spacing rule off the clock nets that keep their wires (285), and at most 20 passes.
