@@ -548,7 +548,7 @@ The run record ``runs/eco1.rst`` holds the figures.
    * - R6.5
      - high
      - A router started on a routed database routes every net again from its guides (``runs/final-eco.rst``), which in run route-e reached 44.7 GB at half of its first pass.
-     - Before each detailed routing, every net that keeps its wires loses its guides, and the script stops when more than 3,000 nets are left to route. The router runs in a session of its own: in the editing session, with timing views and parasitics loaded, it had 35.4 GB at 20% of its first pass and was stopped.
+     - Before each detailed routing, every net that keeps its wires loses its guides, and the script stops when more than 3,000 nets are left to route. The router runs in a session of its own: in the editing session, with timing views and parasitics loaded, it had 35.4 GB at 20% of its first pass and was stopped. Kept wires that the router cannot move stopped or held three later calls (tries 7 to 9: DRT-1231 on SE pins' M2 shapes, the tree's double-spacing rule held against the rails on 1.0's clock wires, crowding at new cells); ``eco/eco1_free_nets.tcl`` frees such nets with guides from their wires and takes the rule off kept clock wires (try 10).
      - router calls in ``runs/eco1.rst``
      - open
    * - R6.6
