@@ -274,3 +274,37 @@ Router call (try 10)
 --------------------
 
 Commit 55047c6: the rules of try 8 (the two named nets, the nets on scan enable pins' M2 shapes, the nets with M1 or M2 wires within 0.108 um of a new or resized cell; 1,677 nets) with the double-spacing rule off the clock nets that keep their wires (285), and at most 20 passes.
+
+Passes of try 10, from ``5_2_eco1_route.log`` (pin access 9 min 39 s, 12 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time
+     - violations after it
+   * - 1
+     - 30 min (peak 32.4 GB)
+     - 28,339, 1 on M1
+   * - 2
+     - 26 min
+     - 1,559
+   * - 3
+     - 6 min
+     - 582
+   * - 4
+     - 2 min
+     - 14
+   * - 5, 6
+     - 8 s, 6 s
+     - 11, 11
+   * - 7
+     - 2 min
+     - 0
+
+::
+
+    Detailed routing done in 76.3 min: 28.1 GB resident, 32.3 GB peak, 01:35:02
+    Router violations left: 0
+
+The routed ECO database ``5_2_eco1_route.odb`` was written, and ``make eco-final`` (extraction, timing on the extracted wires, fill, the final stage and GDS) was started on it.

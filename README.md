@@ -38,13 +38,13 @@ The record of the ECO's runs is `runs/eco1.rst`.
 
 State: **not signed off.** Release 1.1 does not exist yet, and release 1.0 (commit e036fc7, run rel7) is the block that is handed off.
 The ECO stands at its detailed routing: the edits on rel7's database pass the register comparison against the new synthesis (0 registers differ), and repair before routing ends at setup +10.2 ps and hold +5.0 ps on estimated wires.
-No router call has given a routed database yet (`runs/eco1.rst`).
+Detailed routing of the ECO took four router calls (`runs/eco1.rst`).
 The one in the editing session ran toward the memory limit and was stopped.
 Try 7 stopped in its third pass on two SE pins without an access point (DRT-1231).
 Try 8 held 319 M1 and about 475 M2 spacing markers through every pass: release 1.0's kept clock wires are next to the supply rails at the layers' own spacing, and the router held them to the clock tree's double-spacing rule. It was stopped after its fourth pass (811 markers).
 Try 9 took that rule off the kept clock wires, and the rail markers were gone. It left 173 markers, all within 0.5 um of new cells, since it no longer freed the kept wires there.
-Try 10 frees those wires again with the rule off (`eco/eco1_free_nets.tcl`, commit 55047c6), and was running when this was written.
-Sign-off of the ECO database, its own checks and its views have not run.
+Try 10 (commit 55047c6) freed those wires again, with the rule off (`eco/eco1_free_nets.tcl`). Its router ended with 0 violations after seven passes (1 h 16 min, 32.3 GB peak), and its database was written.
+The extraction, fill and final stages were started on it at the end of this working session; sign-off of the ECO database, its own checks and its views have not run.
 
 | target | specification | release 1.0 (rel7) | release 1.1 so far | source of the 1.1 figure |
 |---|---|---|---|---|
@@ -56,7 +56,7 @@ Sign-off of the ECO database, its own checks and its views have not run.
 | registers changed | as listed | | 50 changed, 43 new, as `eco/registers.txt` | `make eco-registers` |
 | edited netlist against new synthesis | equal | | 0 registers differ | `make eco-place` (comparison in the script) |
 | setup at SS, hold at FF | met | +6.9 ps, +3.4 ps (sign-off) | +10.2 ps, +5.0 ps on placement estimates before routing | `make eco-place` |
-| routing | clean | 0 violations | not routed: try 8 held 811 violations after four passes (794 rail markers of kept clock wires); try 9 held 173 after eleven, all at new cells; try 10 running | `make eco-drt`, `runs/eco1.rst` |
+| routing | clean | 0 violations | router: 0 violations after seven passes (try 10, 1 h 16 min, 32.3 GB peak); sign-off routing not run | `make eco-drt`, `runs/eco1.rst` |
 | sign-off | SIGNOFF PASS | PASS, release bars met | not run | |
 
 ![release 1.1 placed before detailed routing](runs/eco1_latest.png)
