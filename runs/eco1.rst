@@ -308,3 +308,36 @@ Passes of try 10, from ``5_2_eco1_route.log`` (pin access 9 min 39 s, 12 threads
     Router violations left: 0
 
 The routed ECO database ``5_2_eco1_route.odb`` was written, and ``make eco-final`` (extraction, timing on the extracted wires, fill, the final stage and GDS) was started on it.
+
+Timing on try 10's extracted wires
+----------------------------------
+
+``make eco-route`` (``eco/eco1_finish.tcl``: extraction in a session of its own, then the flow SDC with the tree built and propagated clocks, both corners)::
+
+    After routing, extracted: slow setup -94.3 ps, slow hold 13.2 ps, fast setup 220.2 ps, fast hold 3.2 ps; setup endpoints 582, hold endpoints 0, slew pins 16
+
+The 582 endpoints are header builder registers (``u_header_build/header[*]``).
+The worst path was read against rel7 on one slow corner in sessions of their own (same launch flop, same endpoint ``header[162]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - rel7 (6_final.odb, 6_final.spef)
+     - try 10 (5_2_eco1_route.odb, its extraction)
+   * - ``ip_pair_q[32]`` QN: fanout, load, slew, delay
+     - 3, 4.1 fF, 62.7 ps, 84.1 ps
+     - 4, 17.7 fF, 225.3 ps, 154.7 ps
+   * - ``_10284_`` (INVx3, fanout 24): slew, delay
+     - 91.0 ps, 50.1 ps
+     - 135.5 ps, 84.2 ps
+   * - slack to ``header[162]``
+     - +15.5 ps
+     - -94.3 ps
+
+The fourth load is the patch's ``eco1_lane22_1/B`` (NOR2x1), which the ECO placed at (194.3, 120.4) um, about 30 um left of and 20 um above its driver at (224.3, 100.2) um.
+The SDFHx1 flop, which has only QN and the weakest drive, now drives that wire as well as the header builder's critical cone through ``_10284_``.
+The repair before routing read +10.2 ps on placement estimates and did not act on it.
+The fix that follows is to take that input from a buffered copy of the signal near the patch cell, or to place the cell next to its driver, and then repair on the extracted wires with incremental routing (design review R6.3). It has not been tried.
+
+``make eco-final`` was started on this database at 01:48. Its threshold swaps (at most 90 min) began from the same figures (total negative slack -26.07 ns at SS), and the working session ended before they did.
