@@ -537,7 +537,7 @@ The run record ``runs/eco1.rst`` holds the figures.
      - medium
      - A new flop stitched between two neighbours fails hold at FF in shift mode, and a repair after detailed routing leaves unrouted nets under fill and GDS.
      - Setup and hold (both modes, flow SDC with the scan enable free) are repaired on the placed ECO cells before routing, and a second repair on extracted wires is routed incrementally before fill.
-     - sign-off slack, routing and lvs on the ECO database, ``make eco-own-checks`` (scan shift)
+     - sign-off slack, routing and lvs on the ECO database, ``make eco-own-checks`` (scan shift). Try 10's extracted wires miss setup by 94.3 ps in the header builder (a patch cell 50 um from a critical SDFHx1 driver, ``runs/eco1.rst``), so the second repair is needed.
      - open
    * - R6.4
      - medium
