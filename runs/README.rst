@@ -200,10 +200,10 @@ Cells are placed standard cells without taps, and the SLVT share is counted the 
      - 1.6%
    * - `eco1 <eco1.rst>`_
      - 0760e8e with ``eco/01_rtl.patch``
-     - ECO 1 on rel7's routed database: edits, register comparison (0 differ), repair and incremental global routing; detailed routing of 1,753 nets not finished (11,078 violations after the first pass, 1,524 after the second)
-     - +10.2 (before routing, estimates)
-     - 0.00
-     - +5.0 (before routing, FF)
+     - ECO 1 on rel7's routed database: edits, register comparison (0 differ), repair and incremental global routing; detailed routing of 3,430 nets (try 10) ends with 0 violations; setup missed on the extracted wires (a patch cell 50 um from a critical driver); final stage not finished
+     - -94.3 (extracted, SS)
+     - -26.07
+     - +3.2 (extracted, FF)
      - 
      - not run
      - 293.8 x 196.0

@@ -59,7 +59,7 @@ On its extracted wires (`make eco-route`), setup at SS misses by 94.3 ps at 582 
 | routing | clean | 0 violations | router: 0 violations after seven passes (try 10, 1 h 16 min, 32.3 GB peak); sign-off routing not run | `make eco-drt`, `runs/eco1.rst` |
 | sign-off | SIGNOFF PASS | PASS, release bars met | not run | |
 
-![release 1.1 placed before detailed routing](runs/eco1_latest.png)
+![release 1.1 routed by try 10, before fill (make image on 5_2_eco1_route.odb)](runs/eco1_latest.png)
 
 ## RTL freeze
 
