@@ -337,7 +337,8 @@ The worst path was read against rel7 on one slow corner in sessions of their own
 
 The fourth load is the patch's ``eco1_lane22_1/B`` (NOR2x1), which the ECO placed at (194.3, 120.4) um, about 30 um left of and 20 um above its driver at (224.3, 100.2) um.
 The SDFHx1 flop, which has only QN and the weakest drive, now drives that wire as well as the header builder's critical cone through ``_10284_``.
-The repair before routing read +10.2 ps on placement estimates and did not act on it.
+The repair before routing read +10.2 ps and did not act on it.
+The most likely reason, found by reading ``eco/eco1_layout.tcl`` and not checked by a run: the script reads release 1.0's SPEF for every net after the edits, so a net whose pins the edits changed, such as this one, keeps 1.0's wire with three loads and no wire to the new load, instead of a placement estimate. A copy of the SPEF without the changed nets would give them estimates.
 The fix that follows is to take that input from a buffered copy of the signal near the patch cell, or to place the cell next to its driver, and then repair on the extracted wires with incremental routing (design review R6.3). It has not been tried.
 
 ``make eco-final`` was started on this database at 01:48. Its threshold swaps (at most 90 min) began from the same figures (total negative slack -26.07 ns at SS), and the working session ended before they did.
