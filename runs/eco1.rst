@@ -338,7 +338,13 @@ The worst path was read against rel7 on one slow corner in sessions of their own
 The fourth load is the patch's ``eco1_lane22_1/B`` (NOR2x1), which the ECO placed at (194.3, 120.4) um, about 30 um left of and 20 um above its driver at (224.3, 100.2) um.
 The SDFHx1 flop, which has only QN and the weakest drive, now drives that wire as well as the header builder's critical cone through ``_10284_``.
 The repair before routing read +10.2 ps and did not act on it.
-The most likely reason, found by reading ``eco/eco1_layout.tcl`` and not checked by a run: the script reads release 1.0's SPEF for every net after the edits, so a net whose pins the edits changed, such as this one, keeps 1.0's wire with three loads and no wire to the new load, instead of a placement estimate. A copy of the SPEF without the changed nets would give them estimates.
+The reason: the script reads release 1.0's SPEF for every net after the edits, so a net whose pins the edits changed, such as this one, keeps 1.0's wire with three loads and no wire to the new load.
+This was checked on the placed ECO database (``5_1_eco1_grt.odb``) in two scratch sessions on one slow corner (scripts not kept):
+
+- with rel7's SPEF read after the edits, as the script does: the QN net has fanout 4 but 4.1 fF, and the path has +15.5 ps;
+- with placement estimates for every net: the QN net has 13.5 fF (134.0 ps), and the path has +8.2 ps, since the estimates make the rest of the path faster than its routed wires.
+
+Neither shows the miss. What would show it is rel7's SPEF for the nets that the edits left alone and placement estimates for the nets that they changed, for example from a copy of the SPEF without the changed nets; that has not been tried.
 The fix that follows is to take that input from a buffered copy of the signal near the patch cell, or to place the cell next to its driver, and then repair on the extracted wires with incremental routing (design review R6.3). It has not been tried.
 
 ``make eco-final`` was started on this database at 01:48. Its threshold swaps (at most 90 min) began from the same figures (total negative slack -26.07 ns at SS), and the working session ended before they did.

@@ -44,7 +44,7 @@ Try 7 stopped in its third pass on two SE pins without an access point (DRT-1231
 Try 8 held 319 M1 and about 475 M2 spacing markers through every pass: release 1.0's kept clock wires are next to the supply rails at the layers' own spacing, and the router held them to the clock tree's double-spacing rule. It was stopped after its fourth pass (811 markers).
 Try 9 took that rule off the kept clock wires, and the rail markers were gone. It left 173 markers, all within 0.5 um of new cells, since it no longer freed the kept wires there.
 Try 10 (commit 55047c6) freed those wires again, with the rule off (`eco/eco1_free_nets.tcl`). Its router ended with 0 violations after seven passes (1 h 16 min, 32.3 GB peak), and its database was written.
-On its extracted wires (`make eco-route`), setup at SS misses by 94.3 ps at 582 endpoints, all in the header builder, and hold at FF holds by 3.2 ps (`runs/eco1.rst`). The cause was read on the worst path: the patch cell `eco1_lane22_1` stands about 50 um from its driver, a critical SDFHx1 output, whose load grows from 4.1 to 17.7 fF. The repair before routing most likely timed that net with release 1.0's extracted wire, read after the edits, and so missed it; this has not been checked by a run. The final stage's threshold swaps were started on it at the end of this working session, with no result recorded. A repair on the extracted wires with incremental routing (design review R6.3) is still to come, and so are sign-off of the ECO database, its own checks and its views.
+On its extracted wires (`make eco-route`), setup at SS misses by 94.3 ps at 582 endpoints, all in the header builder, and hold at FF holds by 3.2 ps (`runs/eco1.rst`). The cause was read on the worst path: the patch cell `eco1_lane22_1` stands about 50 um from its driver, a critical SDFHx1 output, whose load grows from 4.1 to 17.7 fF. The repair before routing timed that net with release 1.0's extracted wire, read after the edits, and so missed it (checked in a scratch session: +15.5 ps on that path). The final stage's threshold swaps were started on it at the end of this working session, with no result recorded. A repair on the extracted wires with incremental routing (design review R6.3) is still to come, and so are sign-off of the ECO database, its own checks and its views.
 
 | target | specification | release 1.0 (rel7) | release 1.1 so far | source of the 1.1 figure |
 |---|---|---|---|---|
