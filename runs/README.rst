@@ -200,9 +200,9 @@ Cells are placed standard cells without taps, and the SLVT share is counted the 
      - 1.6%
    * - `eco1 <eco1.rst>`_
      - 0760e8e with ``eco/01_rtl.patch``
-     - ECO 1 on rel7's routed database: edits, register comparison (0 differ), repair and incremental global routing; detailed routing of 3,430 nets (try 10) ends with 0 violations; setup missed on the extracted wires (a patch cell 50 um from a critical driver); final stage not finished
-     - -94.3 (extracted, SS)
-     - -26.07
+     - ECO 1 on rel7's routed database: edits, register comparison (0 differ), repair and incremental global routing; detailed routing of 3,430 nets (try 10) ends with 0 violations; setup missed on the extracted wires (a patch cell 50 um from a critical driver); final stage with threshold swaps
+     - -52.6 (final stage, SS)
+     - -4.80
      - +3.2 (extracted, FF)
      - 
      - not run

@@ -347,4 +347,13 @@ This was checked on the placed ECO database (``5_1_eco1_grt.odb``) in two scratc
 Neither shows the miss. What would show it is rel7's SPEF for the nets that the edits left alone and placement estimates for the nets that they changed, for example from a copy of the SPEF without the changed nets; that has not been tried.
 The fix that follows is to take that input from a buffered copy of the signal near the patch cell, or to place the cell next to its driver, and then repair on the extracted wires with incremental routing (design review R6.3). It has not been tried.
 
-``make eco-final`` was started on this database at 01:48. Its threshold swaps (at most 90 min) began from the same figures (total negative slack -26.07 ns at SS), and the working session ended before they did.
+``make eco-final`` (fill, the final stage's threshold swaps in ``flow/final_eco.tcl``, GDS) ran on this database in 23 min and wrote ``6_final.odb`` and ``6_final.gds`` of the variant::
+
+    Final ECO setup round 1: 588 paths under the margin, 873 cells swapped faster, 0 clock leaf buffers swapped slower; worst setup -52.6 ps, hold 3.2 ps; 1000 trials
+    [WARNING FLW-0978] Final ECO stopped at its limit of 1000 trials
+    Final ECO, after: 872 cells on another threshold (873 swaps kept, 873 for setup, 0 for hold, 0 for slew, of 1000 tried); SLVT 2.2% of the cells
+      slow setup: worst -52.6 ps, total -4.80 ns
+      fast hold: worst 3.2 ps, total 0.00 ns
+      setup endpoints failing 381, hold endpoints failing 0
+
+Swaps cannot make up a 13.6 fF wire on an SDFHx1 output, so release 1.1 misses setup by 52.6 ps at SS on this database.

@@ -44,7 +44,7 @@ Try 7 stopped in its third pass on two SE pins without an access point (DRT-1231
 Try 8 held 319 M1 and about 475 M2 spacing markers through every pass: release 1.0's kept clock wires are next to the supply rails at the layers' own spacing, and the router held them to the clock tree's double-spacing rule. It was stopped after its fourth pass (811 markers).
 Try 9 took that rule off the kept clock wires, and the rail markers were gone. It left 173 markers, all within 0.5 um of new cells, since it no longer freed the kept wires there.
 Try 10 (commit 55047c6) freed those wires again, with the rule off (`eco/eco1_free_nets.tcl`). Its router ended with 0 violations after seven passes (1 h 16 min, 32.3 GB peak), and its database was written.
-On its extracted wires (`make eco-route`), setup at SS misses by 94.3 ps at 582 endpoints, all in the header builder, and hold at FF holds by 3.2 ps (`runs/eco1.rst`). The cause was read on the worst path: the patch cell `eco1_lane22_1` stands about 50 um from its driver, a critical SDFHx1 output, whose load grows from 4.1 to 17.7 fF. The repair before routing timed that net with release 1.0's extracted wire, read after the edits, and so missed it (checked in a scratch session: +15.5 ps on that path). The final stage's threshold swaps were started on it at the end of this working session, with no result recorded. A repair on the extracted wires with incremental routing (design review R6.3) is still to come, and so are sign-off of the ECO database, its own checks and its views.
+On its extracted wires (`make eco-route`), setup at SS misses by 94.3 ps at 582 endpoints, all in the header builder, and hold at FF holds by 3.2 ps (`runs/eco1.rst`). The cause was read on the worst path: the patch cell `eco1_lane22_1` stands about 50 um from its driver, a critical SDFHx1 output, whose load grows from 4.1 to 17.7 fF. The repair before routing timed that net with release 1.0's extracted wire, read after the edits, and so missed it (checked in a scratch session: +15.5 ps on that path). The final stage (`make eco-final`) wrote the ECO's `6_final.odb` and GDS; its threshold swaps brought setup at SS to -52.6 ps at 381 endpoints (hold +3.2 ps at FF). The fix for the long patch wire, a repair on the extracted wires with incremental routing (design review R6.3), a full sign-off of the ECO database and its views are still to come.
 
 | target | specification | release 1.0 (rel7) | release 1.1 so far | source of the 1.1 figure |
 |---|---|---|---|---|
@@ -55,7 +55,7 @@ On its extracted wires (`make eco-route`), setup at SS misses by 94.3 ps at 582 
 | mutants | | 28 of 30, 18 of 20 | 2 of 2 items pass, same survivors as 1.0 | same run |
 | registers changed | as listed | | 50 changed, 43 new, as `eco/registers.txt` | `make eco-registers` |
 | edited netlist against new synthesis | equal | | 0 registers differ | `make eco-place` (comparison in the script) |
-| setup at SS, hold at FF | met | +6.9 ps, +3.4 ps (sign-off) | +10.2 ps, +5.0 ps on placement estimates before routing; on the routed, extracted wires of try 10 -94.3 ps (582 endpoints, header builder), +3.2 ps | `make eco-place`, `make eco-route` |
+| setup at SS, hold at FF | met | +6.9 ps, +3.4 ps (sign-off) | +10.2 ps, +5.0 ps on placement estimates before routing; on the routed, extracted wires of try 10 -94.3 ps (582 endpoints, header builder), +3.2 ps; after the final stage's swaps -52.6 ps (381 endpoints), +3.2 ps | `make eco-place`, `make eco-route`, `make eco-final` |
 | routing | clean | 0 violations | router: 0 violations after seven passes (try 10, 1 h 16 min, 32.3 GB peak); sign-off routing not run | `make eco-drt`, `runs/eco1.rst` |
 | sign-off | SIGNOFF PASS | PASS, release bars met | not run | |
 
