@@ -357,3 +357,21 @@ The fix that follows is to take that input from a buffered copy of the signal ne
       setup endpoints failing 381, hold endpoints failing 0
 
 Swaps cannot make up a 13.6 fF wire on an SDFHx1 output, so release 1.1 misses setup by 52.6 ps at SS on this database.
+
+Checks on the ECO's final database
+----------------------------------
+
+``signoff run signoff/sundew_enc_eco1.toml --only routing,frozen,goals,placement --out`` a scratch folder, at commit 2dd986e::
+
+    PASS  placement    4 of 4 items passed, 110 s
+    PASS  frozen       6 of 6 items passed, 427 s
+            note: placement: frozen.except allows 4 changes
+            note: clock_tree: frozen.except allows 43 changes
+    PASS  routing      6 of 6 items passed, 985 s
+    ERROR goals        5 of 7 items passed, 0 s
+    SIGNOFF FAIL sundew_enc_eco1 (not signed off): 3 passed; failed: goals; not run: ...
+
+The two goal items that did not pass are the bench's latency and throughput, which this partial run did not measure (``this run measured no figure bench_max_latency_cycles``); the ECO's own goals pass with cells added 333 (at most 400), removed 1 (50), moved 3 (100) and nets rerouted 3,441 (3,600); 852 cells were resized, most of them by the final stage's threshold swaps.
+This is not a sign-off: slack, drc, lvs, equiv and the rest did not run, and setup at SS is known to miss (-52.6 ps).
+
+``make eco-own-checks`` on the same database: macros, clocks (18 passed), M7 bands (6), utilisation, scan shift (16 chains, 24,350 scan flops, lengths 90 to 1,628) and the four-state bench of the patched copy (19, ID 0x53450002) all pass, 0 failed.

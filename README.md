@@ -44,7 +44,7 @@ Try 7 stopped in its third pass on two SE pins without an access point (DRT-1231
 Try 8 held 319 M1 and about 475 M2 spacing markers through every pass: release 1.0's kept clock wires are next to the supply rails at the layers' own spacing, and the router held them to the clock tree's double-spacing rule. It was stopped after its fourth pass (811 markers).
 Try 9 took that rule off the kept clock wires, and the rail markers were gone. It left 173 markers, all within 0.5 um of new cells, since it no longer freed the kept wires there.
 Try 10 (commit 55047c6) freed those wires again, with the rule off (`eco/eco1_free_nets.tcl`). Its router ended with 0 violations after seven passes (1 h 16 min, 32.3 GB peak), and its database was written.
-On its extracted wires (`make eco-route`), setup at SS misses by 94.3 ps at 582 endpoints, all in the header builder, and hold at FF holds by 3.2 ps (`runs/eco1.rst`). The cause was read on the worst path: the patch cell `eco1_lane22_1` stands about 50 um from its driver, a critical SDFHx1 output, whose load grows from 4.1 to 17.7 fF. The repair before routing timed that net with release 1.0's extracted wire, read after the edits, and so missed it (checked in a scratch session: +15.5 ps on that path). The final stage (`make eco-final`) wrote the ECO's `6_final.odb` and GDS; its threshold swaps brought setup at SS to -52.6 ps at 381 endpoints (hold +3.2 ps at FF). The fix for the long patch wire, a repair on the extracted wires with incremental routing (design review R6.3), a full sign-off of the ECO database and its views are still to come.
+On its extracted wires (`make eco-route`), setup at SS misses by 94.3 ps at 582 endpoints, all in the header builder, and hold at FF holds by 3.2 ps (`runs/eco1.rst`). The cause was read on the worst path: the patch cell `eco1_lane22_1` stands about 50 um from its driver, a critical SDFHx1 output, whose load grows from 4.1 to 17.7 fF. The repair before routing timed that net with release 1.0's extracted wire, read after the edits, and so missed it (checked in a scratch session: +15.5 ps on that path). The final stage (`make eco-final`) wrote the ECO's `6_final.odb` and GDS; its threshold swaps brought setup at SS to -52.6 ps at 381 endpoints (hold +3.2 ps at FF). On that database a partial sign-off (`--only routing,frozen,goals,placement`) passes routing, frozen and placement, and meets the ECO's own goals, and the own checks pass (`runs/eco1.rst`). The fix for the long patch wire, a repair on the extracted wires with incremental routing (design review R6.3), a full sign-off of the ECO database and its views are still to come.
 
 | target | specification | release 1.0 (rel7) | release 1.1 so far | source of the 1.1 figure |
 |---|---|---|---|---|
@@ -56,7 +56,9 @@ On its extracted wires (`make eco-route`), setup at SS misses by 94.3 ps at 582 
 | registers changed | as listed | | 50 changed, 43 new, as `eco/registers.txt` | `make eco-registers` |
 | edited netlist against new synthesis | equal | | 0 registers differ | `make eco-place` (comparison in the script) |
 | setup at SS, hold at FF | met | +6.9 ps, +3.4 ps (sign-off) | +10.2 ps, +5.0 ps on placement estimates before routing; on the routed, extracted wires of try 10 -94.3 ps (582 endpoints, header builder), +3.2 ps; after the final stage's swaps -52.6 ps (381 endpoints), +3.2 ps | `make eco-place`, `make eco-route`, `make eco-final` |
-| routing | clean | 0 violations | router: 0 violations after seven passes (try 10, 1 h 16 min, 32.3 GB peak); sign-off routing not run | `make eco-drt`, `runs/eco1.rst` |
+| routing | clean | 0 violations | router: 0 violations after seven passes (try 10, 1 h 16 min, 32.3 GB peak); sign-off routing passes on the final database (partial run) | `make eco-drt`, `signoff run ... --only routing,frozen,goals,placement` |
+| frozen table, ECO goals | kept; goals met | | frozen 6 of 6; cells added 333, removed 1, moved 3, nets rerouted 3,441 of at most 3,600 | same partial run |
+| own checks | pass | pass | macros, clocks, M7 bands, utilisation, scan shift, four-state: all pass | `make eco-own-checks` |
 | sign-off | SIGNOFF PASS | PASS, release bars met | not run | |
 
 ![release 1.1 routed by try 10, before fill (make image on 5_2_eco1_route.odb)](runs/eco1_latest.png)
