@@ -70,7 +70,8 @@
       "+test=errors",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=tables"
+      "+test=tables",
+      "+test=set_df"
     ]
   },
   "spec": "doc/plan.rst",

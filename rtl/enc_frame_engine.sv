@@ -39,6 +39,7 @@ module enc_frame_engine
   // frame, the first descriptor and the drop bit are read from the head at
   // the start beat and never from the copy.
   typedef struct packed {
+    logic         df;
     logic         frag;
     logic         ipv6;
     logic [6:0]   ip_offset;
@@ -55,6 +56,7 @@ module enc_frame_engine
 
   always_comb begin
     plan_q = '0;
+    plan_q.df = kept_q.df;
     plan_q.frag = kept_q.frag;
     plan_q.ipv6 = kept_q.ipv6;
     plan_q.ip_offset = kept_q.ip_offset;
@@ -143,6 +145,7 @@ module enc_frame_engine
 
   always_comb begin
     beat.valid = picked & (start_send | active_q & ~cut);
+    beat.df = plan.df;
     beat.subport = SUBPORT;
     beat.sop = desc.sop;
     beat.eop = desc.eop | error_end;
@@ -245,6 +248,7 @@ module enc_frame_engine
 
   always_ff @(posedge clk) begin
     if (picked && (active_q || start_send)) begin
+      kept_q.df <= plan.df;
       kept_q.frag <= plan.frag;
       kept_q.ipv6 <= plan.ipv6;
       kept_q.ip_offset <= plan.ip_offset;

@@ -18,6 +18,7 @@ module enc_header_build
   /* verilator lint_off UNUSEDSIGNAL */
   input  issue_t               issue,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0]          ident_check,
   input  logic [BEAT_BITS-1:0] template_half,
   output logic [BEAT_BITS-1:0] header
 );
@@ -62,45 +63,21 @@ module enc_header_build
   logic    fields_clk;
   logic    build_q;
 
-  // Ones' complement sums. The adder is written as a Kogge-Stone prefix with
-  // the group generate of all 16 bits as the end-around carry, which is the
-  // carry that a second pass through a plain adder would add. A -0 result
-  // (all ones) stays -0, as with the two-adder form.
+  // Ones' complement sums. DF's share of the checksum is already in the
+  // identification copy from the issue stage, so the sum here leaves bit 14
+  // of the flags word out.
   logic [15:0] flags_offset;
+  logic [15:0] flags_sum;
   logic [15:0] v6_offset;
   logic [15:0] save_sum;
   logic [15:0] save_carry;
   logic [15:0] folded_sum;
 
-  function automatic logic [15:0] ones_add(logic [15:0] a, logic [15:0] b);
-    logic [15:0] generate_bits;
-    logic [15:0] propagate_bits;
-    logic [15:0] group_generate;
-    logic [15:0] group_propagate;
-    logic [15:0] carry;
-
-    generate_bits = a & b;
-    propagate_bits = a ^ b;
-    group_generate = generate_bits;
-    group_propagate = propagate_bits;
-    for (int span = 1; span < 16; span = 2 * span) begin
-      for (int i = 15; i >= span; i--) begin
-        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
-        group_propagate[i] = group_propagate[i] & group_propagate[i - span];
-      end
-    end
-
-    carry[0] = group_generate[15];
-    for (int i = 1; i < 16; i++) begin
-      carry[i] = group_generate[i - 1] | (group_propagate[i - 1] & group_generate[15]);
-    end
-    return propagate_bits ^ carry;
-  endfunction
-
-  assign flags_offset = {2'b00, issue.more_frags, issue.frag_offset};
+  assign flags_offset = {1'b0, issue.df, issue.more_frags, issue.frag_offset};
+  assign flags_sum = {2'b00, issue.more_frags, issue.frag_offset};
   assign v6_offset = {issue.frag_offset, 2'b00, issue.more_frags};
-  assign save_sum = issue.len_field ^ issue.ident[15:0] ^ flags_offset;
-  assign save_carry = (issue.len_field & issue.ident[15:0]) | (issue.len_field & flags_offset) | (issue.ident[15:0] & flags_offset);
+  assign save_sum = issue.len_field ^ ident_check ^ flags_sum;
+  assign save_carry = (issue.len_field & ident_check) | (issue.len_field & flags_sum) | (ident_check & flags_sum);
   assign folded_sum = ones_add(save_sum, {save_carry[14:0], save_carry[15]});
 
   // Positions within the half being read

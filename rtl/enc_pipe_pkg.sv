@@ -46,8 +46,10 @@ package enc_pipe_pkg;
     logic [6:0] payload;
   } beat_desc_t;
 
-  // Packet plan, written into the start beat's queue entry
+  // Packet plan, written into the start beat's queue entry. New members go at
+  // the most significant end, so that no existing queue flop is renumbered.
   typedef struct packed {
+    logic         df;
     logic         drop;
     logic         frag;
     logic         ipv6;
@@ -63,9 +65,11 @@ package enc_pipe_pkg;
     beat_desc_t   desc;
   } packet_plan_t;
 
-  // Beat issued to the header and payload paths
+  // Beat issued to the header and payload paths. The valid bit stays on top,
+  // and new fields go right below it.
   typedef struct packed {
     logic        valid;
+    logic        df;
     logic [1:0]  subport;
     logic        sop;
     logic        eop;
@@ -132,6 +136,35 @@ package enc_pipe_pkg;
     carry[0] = carry_in;
     for (int i = 1; i < 17; i++) begin
       carry[i] = group_generate[i - 1];
+    end
+    return propagate_bits ^ carry;
+  endfunction
+
+  // 16-bit ones' complement sum. The adder is written as a Kogge-Stone prefix
+  // with the group generate of all 16 bits as the end-around carry, which is
+  // the carry that a second pass through a plain adder would add. A -0 result
+  // (all ones) stays -0, as with the two-adder form.
+  function automatic logic [15:0] ones_add(logic [15:0] a, logic [15:0] b);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] group_generate;
+    logic [15:0] group_propagate;
+    logic [15:0] carry;
+
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    for (int span = 1; span < 16; span = 2 * span) begin
+      for (int i = 15; i >= span; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i - span];
+      end
+    end
+
+    carry[0] = group_generate[15];
+    for (int i = 1; i < 16; i++) begin
+      carry[i] = group_generate[i - 1] | (group_propagate[i - 1] & group_generate[15]);
     end
     return propagate_bits ^ carry;
   endfunction

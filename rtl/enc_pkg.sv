@@ -11,7 +11,8 @@ package enc_pkg;
 
   // Tunnel entry, one 64-bit word of the tunnel table
   typedef struct packed {
-    logic [3:0]  reserved;
+    logic [2:0]  reserved;
+    logic        set_df;
     logic        frag_enable;
     logic        valid;
     logic [3:0]  profile;
@@ -62,7 +63,7 @@ package enc_pkg;
   localparam logic [15:0] ADDR_TUNNEL = 16'h1000;
   localparam logic [15:0] ADDR_TEMPLATE = 16'h8000;
 
-  localparam logic [31:0] ID_VALUE = 32'h5345_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5345_0002;
 
   // Bounded wait for an AXI table access before the pipeline makes a free slot
   localparam int ACCESS_WAIT_LIMIT = 16;

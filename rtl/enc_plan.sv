@@ -121,6 +121,7 @@ module enc_plan
   logic signed [16:0] frag_size_v6;
   logic               usable;
   logic               frag_enable;
+  logic               set_df;
   logic [7:0]         template_ptr;
 
   assign tunnel_config = {config_word, 32'd0};
@@ -159,6 +160,7 @@ module enc_plan
       profile <= profile_read;
       usable <= tunnel_config.valid;
       frag_enable <= tunnel_config.frag_enable;
+      set_df <= tunnel_config.set_df;
       template_ptr <= tunnel_config.template_ptr;
       mtu_q <= tunnel_config.mtu;
       frag_size_v4 <= prefix_add(mtu, -17'sd20, 1'b0) & ~17'sd7;
@@ -252,7 +254,9 @@ module enc_plan
 
   assign tlen_limit = profile.ip_offset + 7'd40;
 
+  // Fragments and IPv6 headers carry no DF
   always_comb begin
+    next_plan.df = set_df & ~profile.ipv6 & ~frag;
     next_plan.drop = (reason != '0);
     next_plan.frag = frag;
     next_plan.ipv6 = profile.ipv6;

@@ -26,6 +26,7 @@ module enc_scheduler
   output logic [7:0]           rd_template,
   output logic [1:0]           rd_want,
   output issue_t               issue,
+  output logic [15:0]          ident_check,
   output logic [SUBPORTS*DEPTH-1:0] issue_select,
   output logic [SUBPORTS-1:0]  packet_done
 );
@@ -144,5 +145,16 @@ module enc_scheduler
   end
 
   assign issue = {issue_valid_q, issue_fields_q};
+
+  // Identification with DF's share of the IPv4 checksum (0x4000) added. Only
+  // the header builder's checksum sum reads it, which moves the DF term a
+  // cycle ahead of the header-read cycle's sum, where the slack is.
+  logic [15:0] ident_check_q;
+
+  always_ff @(posedge clk) begin
+    ident_check_q <= ones_add(picked_beat.ident[15:0], {1'b0, picked_beat.df, 14'd0});
+  end
+
+  assign ident_check = ident_check_q;
 
 endmodule

@@ -242,6 +242,7 @@ module sundew_enc
   logic [7:0]           rd_template;
   logic [1:0]           rd_want;
   issue_t               issue_at_read;
+  logic [15:0]          ident_check;
   logic [SUBPORTS*SKID_DEPTH-1:0] issue_select;
   logic [SUBPORTS-1:0]  ev_packet_done;
 
@@ -263,6 +264,7 @@ module sundew_enc
     .rd_template(rd_template),
     .rd_want(rd_want),
     .issue(issue_at_read),
+    .ident_check(ident_check),
     .issue_select(issue_select),
     .packet_done(ev_packet_done)
   );
@@ -330,6 +332,7 @@ module sundew_enc
     .rst_n(rst_n),
     .test_mode(test_mode),
     .issue(issue_at_read),
+    .ident_check(ident_check),
     .template_half(template_half),
     .header(header)
   );

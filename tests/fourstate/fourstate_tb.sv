@@ -14,7 +14,7 @@ module fourstate_tb;
   localparam logic [15:0] ADDR_PROFILE = 16'h0400;
   localparam logic [15:0] ADDR_TUNNEL = 16'h1000;
   localparam logic [15:0] ADDR_TEMPLATE = 16'h8000;
-  localparam logic [31:0] ID_VALUE = 32'h5345_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5345_0002;
 
   localparam int TUNNEL = 5;
   localparam int TEMPLATE = 3;
