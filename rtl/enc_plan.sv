@@ -123,6 +123,8 @@ module enc_plan
   logic               frag_enable;
   logic               set_df;
   logic [7:0]         template_ptr;
+  logic               plain_hdr_long;
+  logic               frag_hdr_long;
 
   assign tunnel_config = {config_word, 32'd0};
   assign mtu = 17'(tunnel_config.mtu);
@@ -170,6 +172,8 @@ module enc_plan
       frag_hdr_len <= prefix_add(read_len, profile_read.ipv6 ? 17'd8 : 17'd0, 1'b0);
       frag_min_len <= prefix_add(read_len, profile_read.ipv6 ? 17'd16 : 17'd8, 1'b0);
       later_hdr_len <= prefix_add(read_offset, profile_read.ipv6 ? 17'd48 : 17'd20, 1'b0);
+      plain_hdr_long <= (read_len > 17'd128);
+      frag_hdr_long <= profile_read.ipv6 ? (read_len > 17'd120 || read_offset > 17'd80) : (read_len > 17'd128 || read_offset > 17'd108);
       plain_frame_len <= 17'({frame_low[8] ? len_high_next : len_high, frame_low[7:0]});
     end
   end
@@ -206,17 +210,23 @@ module enc_plan
   assign over_mtu = ~ip_over_mtu[16] & (ip_over_mtu != 17'sd0);
   assign frag_frame_len = prefix_add(frag_size, later_hdr_len, 1'b0);
   assign frag_margin = prefix_add(frag_frame_len, ~frag_min_len, 1'b1);
-  assign too_small = frag_margin[16];
+  assign too_small = frag_margin[16] | (frag_size < 17'sd8);
 
-  // Drop decision, first reason only
+  // Drop decision, first reason only. Two checks matter only on illegal
+  // profiles, and both keep the framing: a header longer than the two header
+  // beats (128 bytes) is dropped as an invalid tunnel, and a fragment payload
+  // under 8 bytes, which would never use up the packet, as DROP_MIN_MTU.
   logic [3:0] reason;
   logic       frag;
+  logic       hdr_long;
+
+  assign hdr_long = plain_hdr_long | (over_mtu & frag_enable & frag_hdr_long);
 
   always_comb begin
     reason = '0;
     if (!enable) begin
       reason[DROP_DISABLED] = 1'b1;
-    end else if (!entry_valid || !usable) begin
+    end else if (!entry_valid || !usable || hdr_long) begin
       reason[DROP_INVALID_TUNNEL] = 1'b1;
     end else if (over_mtu && !frag_enable) begin
       reason[DROP_OVER_MTU] = 1'b1;
