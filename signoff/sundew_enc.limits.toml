@@ -3,8 +3,10 @@ kind = "block"
 kit = "asap7"
 cells = 98000
 
+# The specification's 3% is shared between the chip's path from the bumps and the block, whose drops add:
+# 2% for the block, 1% for the chip (bump map, pad and redistribution metal)
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 2
 
 [routing]
 top_layer = "M7"
