@@ -1,8 +1,8 @@
 # Rail-to-M9 via stacks, one cut wide
 # pdngen sizes every via of an M2-to-M9 stack to the 1.6 um strap above it, so each same-net rail
 # crossing blocked about 44 M3 tracks and drew M7 shapes over the layer's 640 nm width limit. Here
-# each crossing gets single-cut vias instead, stepping from track to track: M3, M5 and M7 each lose
-# one track under a strap, and every metal patch is on a track and at the layer's minimum area.
+# each crossing gets single-cut vias instead, stepping from track to track, and every metal patch
+# is on a track and at the layer's minimum area.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -202,6 +202,22 @@ foreach strap $straps {
   }
   set x5 [nearest_track M5 x $x7]
   set x3 [nearest_track M3 x $x5]
+
+  # Three stacks at each crossing of a full-width strap
+  # The seven single cuts of one stack are about 80 ohm, the largest share of the static drop at
+  # the worst pins, so a wide strap takes two more stacks 0.5 um either side of its centre.
+  # Each costs one M3, M5 and M7 track under the strap.
+  set columns [list [list $x3 $x5 $x7 $x8]]
+  if {$x8 == $x7 && $strap_x1 - $strap_x0 >= round(1.2 * $dbu)} {
+    foreach offset {-0.5 0.5} {
+      set side [track_within M7 x [expr {$centre + round($offset * $dbu)}] \
+        [expr {$strap_x0 + $strap_margin}] [expr {$strap_x1 - $strap_margin}]]
+      if {$side eq ""} continue
+      set side_m5 [nearest_track M5 x $side]
+      lappend columns [list [nearest_track M3 x $side_m5] $side_m5 $side $side]
+    }
+  }
+
   foreach rail $rails {
     lassign $rail rail_net rail_x0 rail_y0 rail_x1 rail_y1
     if {$rail_net ne $net_name} continue
@@ -209,10 +225,14 @@ foreach strap $straps {
     if {$y2 < $strap_y0 || $y2 > $strap_y1} continue
 
     if {$rail_x0 <= $x3 - 100 && $rail_x1 >= $x7 + 100} {
-      if {[add_stack $swire $net_name $x3 $x5 $x7 $y2 $strap_y0 $strap_y1 $m8_shapes $x8]} {
-        incr stacks
-      } else {
-        incr skipped
+      foreach column $columns {
+        lassign $column column_x3 column_x5 column_x7 column_x8
+        if {$rail_x0 > $column_x3 - 100 || $rail_x1 < $column_x7 + 100} continue
+        if {[add_stack $swire $net_name $column_x3 $column_x5 $column_x7 $y2 $strap_y0 $strap_y1 $m8_shapes $column_x8]} {
+          incr stacks
+        } else {
+          incr skipped
+        }
       }
       continue
     }
@@ -271,5 +291,5 @@ foreach strap $straps {
     }
   }
 }
-utl::report "Rail stacks: $stacks single-cut stacks from M2 to M9, $skipped crossings left without one"
+utl::report "Rail stacks: $stacks single-cut stacks from M2 to M9, $skipped left out at crossings"
 utl::report "Rail stacks: $end_stacks more at rail ends beside a strap, $ends_left rail ends left without one"
