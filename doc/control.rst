@@ -43,6 +43,7 @@ It takes nothing while the core is busy (sequencer not in IDLE) or in reset.
 The inputs go through at most a few gates into registers, and every ``axil_*`` output is a register, so the 1.0 ns outside budget leaves the rest of the 2.0 ns period to the logic.
 ``axil_rdata`` and ``axil_rresp`` are loaded only by a read answer and ``axil_bresp`` only by a write answer, so they hold between responses as the interface requires.
 ``axil_rdata`` has no reset, and it is unknown until the first read after power-up.
+Its load is not gated by ``rst_axi_n``, so a read answer that meets the edge at which ``rst_axi_n`` is first sampled low still loads it, while ``axil_rvalid`` stays low.
 
 ``enc_csr`` decodes the copied address in EXECUTE.
 An unmapped address, a write with a partial strobe, or a write to ID or a counter sets the error bit and changes nothing, and an error read returns 0.
@@ -88,6 +89,7 @@ For example, with TUNNEL[5].COUNTER at 7, a start beat of tunnel 5 in slot n, an
 An access takes the first cycle in which no start beat is in the lookup stage.
 If it has waited 16 cycles (``ACCESS_WAIT_LIMIT``), ``lookup_hold`` is high for one cycle, the input stage holds every ``tm_ready`` low in the next cycle, and the lookup stage is empty one cycle after that.
 The worst case is therefore 18 cycles from ``tt_acc_valid`` to the slot and 20 to ``acc_done``.
+With the AXI side added, an access to the tunnel table or the header cache is answered within 24 ``clk`` cycles (12 ``clk_axi`` cycles) of its address handshake, as the interface specification ("Accesses that meet") gives.
 ``acc_done`` is a one-cycle pulse, and ``enc_csr`` drops ``tt_acc_valid`` in the following cycle.
 
 Header cache
@@ -184,13 +186,15 @@ Statistics and DRAIN
 --------------------
 
 The pipeline reports ``stat_events_t`` as one-cycle pulses, and ``enc_stats`` registers them once before use.
-Each of the 31 counters (six per subport and seven for the block) is a 32-bit incrementer behind its own clock gate, which is enabled by the registered event, so a counter reads one or two cycles behind the event.
+Each of the 31 counters (six per subport and seven for the block) is a 32-bit incrementer behind its own clock gate, which is enabled by the registered event.
+A read takes the count in the second ``clk`` cycle of the ``clk_axi`` cycle in which ``axil_arready`` is high, and that count includes an output event from two cycles after it is on the port, a TM beat from four cycles after its transfer and a drop from six cycles after its start beat's transfer.
 Counters wrap and only ``rst_n`` clears them.
 
 For DRAIN we keep a 6-bit count of open packets per subport, up on ``in_packet`` and down on ``packet_done``.
 A DRAIN write copies the count, including the events of that cycle, into a second counter per subport, which then counts down on each ``packet_done`` of its subport.
 The subport's DRAIN bit is set while that counter is not zero.
-Because packets of one subport finish in order, the bit falls exactly when the last packet accepted before the write has finished.
+Because packets of one subport finish in order, the bit falls exactly when the last packet in the snapshot has finished.
+At the ports the snapshot holds the packets whose start beats were accepted at least two ``clk`` cycles before the ``clk_axi`` cycle in which ``axil_awready`` is high, as the DRAIN row of the interface specification gives.
 The pipeline must pulse ``packet_done`` once for every ``in_packet``, dropped and cut packets included, or the counts drift until the next ``rst_n``.
 
 Clock gating

@@ -249,8 +249,8 @@ A template, profile or tunnel entry that packets in flight still use must theref
 Software drains it first with the DRAIN register.
 
 1. Stop using the entry. Write the new values into a spare template or profile slot, and point every tunnel that used the old one at the spare with one write of ``TUNNEL[t].CONFIG`` each, which changes the template pointer and the profile index together. The write replaces the whole word, so it repeats the tunnel's MTU, VALID, FRAG_ENABLE and SET_DF.
-2. Write DRAIN with any data. The write takes a snapshot of the packets accepted so far.
-3. Read DRAIN until it reads 0. Bit *s* stays set while a packet of subport *s* from before the snapshot is unfinished, and a dropped packet counts as unfinished until its end beat has been taken.
+2. Write DRAIN with any data. The write takes a snapshot of the packets whose start beats were accepted at least two ``clk`` cycles before the ``clk_axi`` cycle in which ``axil_awready`` is high.
+3. Read DRAIN until it reads 0. Bit *s* stays set while a packet of subport *s* in the snapshot is unfinished, and a dropped packet counts as unfinished until its end beat has been taken. Every packet in the snapshot has then left or been dropped.
 4. The old entry is now free and may be rewritten.
 
 For example, to change template 17, which tunnel 5 uses with profile 2, software writes the new template into entry 18, writes ``TUNNEL[5].CONFIG`` with template pointer 18 and profile 2, writes DRAIN, and polls it until it reads 0.

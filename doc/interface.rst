@@ -133,6 +133,7 @@ On a last beat with ``mac_err`` high, ``mac_data`` and ``mac_nbytes`` carry no m
 
 Latency is counted from the cycle in which a start beat is transferred at the TM port to the first cycle in which the first beat of its first frame is on the ``mac_*`` ports.
 It is 9 cycles when the block is idle, and the specification allows at most 12.
+The bound is that of an idle block. With other subports busy, a start beat also waits for its round-robin turn at the issue stage.
 
 AXI4-Lite slave (north edge)
 ----------------------------
@@ -141,10 +142,10 @@ The slave has the standard AXI4-Lite signals with a 16-bit byte address and 32-b
 Every input is registered at the boundary and every output comes from a register.
 The slave serves one transaction at a time.
 A write is taken when both ``axil_awvalid`` and ``axil_wvalid`` are high, and ``axil_awready`` and ``axil_wready`` are raised together for one cycle.
-When a read and a write are both waiting, the slave alternates between them, starting with the write after reset.
+When a read and a write are both waiting, the slave takes the kind that it did not take last, and the write if it has taken nothing since ``rst_axi_n``.
 The response is OKAY, or SLVERR for an unmapped address, a write with ``axil_wstrb`` other than 4'b1111 (nothing is written), a write to a read-only register (nothing is written), or a transaction cut by ``rst_n`` (below).
 Address bits 1:0 are ignored.
-``axil_rdata`` has no reset value and holds its value from one read response to the next.
+``axil_rdata`` has no reset value and holds its value from one read response to the next, except that a read whose answer meets the edge at which ``rst_axi_n`` is first sampled low may load it.
 ``axil_rresp`` and ``axil_bresp`` are OKAY after ``rst_axi_n`` and hold their values from one response to the next.
 
 Registers
@@ -172,7 +173,7 @@ Registers
      - DRAIN
      - RW
      - 0
-     - a write (any data) takes a snapshot; a read returns in bits 3:0 one bit per subport, set while a packet accepted before the last snapshot is unfinished
+     - a write (any data) takes a snapshot of the packets whose start beats were accepted at least two ``clk`` cycles before the ``clk_axi`` cycle in which ``axil_awready`` is high; a read returns in bits 3:0 one bit per subport, set while a packet in the last snapshot is unfinished, and bits 31:4 read as 0
    * - 0x0100 + 0x20 s + 4 k
      - subport counters
      - RO
@@ -206,7 +207,8 @@ Registers
 
 Every counter is 32 bits, counts up by one for each event, and wraps.
 Counter slots 6 and 7 of each subport window and slot 7 of the block window are unmapped and answer SLVERR.
-A counter read returns the count one or two cycles after the event.
+A counter read returns the count as it stands in the second ``clk`` cycle of the ``clk_axi`` cycle in which ``axil_arready`` is high.
+That count includes a ``mac_sop`` or ``mac_eop`` from two cycles after it is on the port, a TM beat from four cycles after its transfer, and a drop from six cycles after the transfer of its start beat.
 Counters are cleared by ``rst_n`` alone.
 
 .. list-table:: Subport counters
@@ -320,8 +322,8 @@ It changes only the flags and offset field and the checksum of an IPv4 frame tha
 The drop and fragment decisions, the identifier counter and every length are the same whether it is set or not, and an IPv6 profile ignores it.
 Release 1.0 (commit e036fc7, ID 0x53450001) only stores bit 28 and sends flags and offset 0 for unfragmented packets.
 
-A legal profile has O even, L of at least O + 20 (IPv4) or O + 40 (IPv6), and TLEN_OFFSET + 2 no more than L.
-A template used with IPv6 fragmentation is at most 120 bytes long.
+A legal profile has O even, L from 1 to 128 and at least O + 20 (IPv4) or O + 40 (IPv6), TLEN_OFFSET + 2 no more than L when TLEN_ENABLE is 1, and the tunnel length field outside the outer IP header (U + 2 at most O, or U at least O + 20 for IPv4 and O + 40 for IPv6).
+A packet that is fragmented over IPv6 with L over 120 counts as a packet on an illegal profile.
 The outcome of a packet that uses an illegal profile is not specified, but the block keeps its framing and keeps running.
 
 Tunnel table and header cache have no reset value, and software writes every entry it uses before it sets ENABLE.
@@ -447,12 +449,13 @@ An AXI write to TUNNEL[t].COUNTER replaces the counter, and a lookup in a later 
 A write to TUNNEL[t].CONFIG follows the same rule for all of its fields, SET_DF included.
 A lookup in a later slot than the write uses the new word, and one in an earlier slot the old.
 No write is lost to a counter write-back.
-When an access has waited ``ACCESS_WAIT_LIMIT`` (16) cycles, the block holds every ``tm_ready`` low for one cycle to make a slot, so an access to the tunnel table is carried out within about 20 ``clk`` cycles.
+When an access has waited ``ACCESS_WAIT_LIMIT`` (16) cycles, the block holds every ``tm_ready`` low for one cycle to make a slot.
 
 **AXI against header reads on the header cache.**
 A header-cache write or read by AXI uses a cycle in which the addressed bank is not read for a header.
 When it has waited 16 cycles, the issue stage skips one cycle of reads of that bank to make one.
 A header read in a later cycle sees the new bytes.
+With both rules, an access to the tunnel table or the header cache is answered within 24 ``clk`` cycles (12 ``clk_axi`` cycles) of its address handshake.
 
 **Two start beats of one tunnel.**
 Each packet of a tunnel takes the counter value it reads as its identifier, and the table keeps that value plus one.
@@ -462,11 +465,11 @@ Start beats of one tunnel in consecutive cycles or two cycles apart, on any subp
 A packet uses its tunnel entry as read at its lookup, its profile as read at its plan stage, and the template as read at each header read, and every fragment reads the template again.
 Rewriting a template, profile or tunnel entry that a packet in flight uses can therefore change frames of that packet.
 To rewrite one safely, software stops using it (for example, points the tunnel at another template), writes DRAIN, and waits until DRAIN reads 0.
-Every packet accepted before the DRAIN write has then left or been dropped.
+Every packet in the snapshot has then left or been dropped.
 
 **ENABLE during traffic.**
 ENABLE is read once per packet, at its plan stage, so a packet is sent whole or dropped whole.
-A packet whose start beat is accepted within four cycles of a write to CTRL may see either value.
+A packet whose start beat is accepted within four cycles of the address handshake of a write to CTRL, or to the packet's PROFILE, may see either value.
 
 Errors
 ------
@@ -487,7 +490,7 @@ Errors
      - the frame in progress ends with ``mac_err``, no later fragment is sent, and the beats up to the end beat are discarded
      - ERR_NBYTES, ERRORED, DISCARDED_BEATS
    * - start beat while the subport's packet has no end
-     - the open packet is cut with no end beat, and the new packet starts with ``mac_sop``
+     - the open packet is cut with no end beat, and the new packet starts with ``mac_sop``. If the new packet is dropped, the open frame stays open until the subport's next frame starts.
      - ERR_MISSING_END
    * - beat that is not a start beat while no packet is open
      - discarded
@@ -501,7 +504,7 @@ The beat that shows an error is not itself counted as discarded, and the beats a
 An end beat with more bytes than ``tm_len`` implies discards nothing.
 An illegal byte count is counted in ERR_NBYTES alone, not also in ERR_LENGTH.
 A packet that is dropped whole is still counted in ERR_LENGTH or ERR_NBYTES when its beats are bad.
-"The frame in progress" is the frame whose beats were being sent when the bad beat was issued, or the next frame of the packet if none was.
+"The frame in progress" is the frame that holds the bad beat's first byte (for a beat of 0 bytes, the frame that would hold the packet's next byte).
 
 Resets
 ------
@@ -519,7 +522,7 @@ A frame that was open at the MAC port gets no end beat, and the next frame on it
 **rst_axi_n alone.**
 The AXI slave returns to reset, and its ready and valid outputs are low from the first cycle of the reset.
 The core keeps forwarding.
-A table write that the core has taken is carried out with the address and data it was given, because the core copies them into its own registers when it takes the request.
+A table write is carried out with the address and data it was given once the slave has raised ``axil_awready`` and ``axil_wready`` for it.
 Its response is dropped.
 
 **First cycle after a reset.**

@@ -114,7 +114,7 @@ Each run is between 900 and 23,000 cycles, and all ten together take about 5 s i
      - R2.4
    * - ``+test=tables``
      - a read and a write waiting together after reset, the register map, SLVERR cases, header-cache staging, one whole template written and read back with random words and then their complements, all sixteen profile slots written in turn with shapes that differ from the slot before, read back and each used by one packet, a counter write under full-rate lookups of its own tunnel, header-cache and tunnel-table accesses under full-rate one-beat packets, a counter write between two lookups of an idle tunnel, DRAIN against long packets on two subports and then the other two, 36 trials of a header-cache group write under one-beat packets at full rate with one idle input cycle, placed 4 to 39 packets into the trial, and last the bank-1 accesses (below)
-     - alternation from a write, field widths and reserved bits, nothing written on SLVERR, a group reaches the macro only with its last word, every template bit reads back at 0 and at 1, the identifiers switch exactly once from the old count to the written value, a lookup after a counter write on an idle tunnel takes the written value, a counter read under the same traffic returns the written value plus a number of lookups that lies between those taken before the read and those taken before its response, each access answers within 48 cycles of being taken, DRAIN is set for every subport with an earlier packet in flight and clear only when they have left, no packet taken within 12 cycles after the idle cycle comes out later than the packet before it, the trials include both an access that used the idle cycle and one that needed a skipped read, and all 16 bank-1 rounds finish while input is still queued
+     - alternation from a write, field widths and reserved bits, nothing written on SLVERR, a group reaches the macro only with its last word, every template bit reads back at 0 and at 1, the identifiers switch exactly once from the old count to the written value, a lookup after a counter write on an idle tunnel takes the written value, a counter read under the same traffic returns the written value plus a number of lookups that lies between those taken before the read and those taken before its response, each access answers within 48 cycles of being taken (looser than the interface's 24 ``clk`` cycles from the address handshake), DRAIN is set for every subport with an earlier packet in flight and clear only when they have left, no packet taken within 12 cycles after the idle cycle comes out later than the packet before it, the trials include both an access that used the idle cycle and one that needed a skipped read, and all 16 bank-1 rounds finish while input is still queued
      - accesses that meet
 
 Release 1.1 (ECO 1) keeps this bench as a patch, ``eco/03_bench.patch`` with the model in ``eco/02_model.patch``, which ``make eco-src`` applies to the copy in ``build/eco1/src``.
@@ -165,8 +165,8 @@ The bench takes the following readings, and a failure on one of them is a questi
 * A packet with an illegal byte count is counted in ERR_NBYTES only, not also in ERR_LENGTH.
 * A late end is a 64-byte beat at the place of the end beat without ``tm_eop``. The runs do not send a short beat without ``tm_eop`` there, which would also be an illegal byte count.
 * ``tm_ready`` rises in the first cycle whose starting edge saw ``rst_n`` high, so a beat offered in the cycle in which ``rst_n`` rises is taken one cycle later.
-* A header-cache or tunnel-table write has been taken by the core four ``clk_axi`` cycles after its handshake, so ``rst_axi_n`` from then on must not lose it.
-* An AXI access under full-rate traffic answers within 48 ``clk`` cycles of its handshake (the bounded wait of about 20 cycles plus the AXI side).
+* A header-cache or tunnel-table write is carried out once its handshake has happened. The bench applies ``rst_axi_n`` four ``clk_axi`` cycles after the handshake, so a reset closer to the handshake is not tested.
+* An AXI access under full-rate traffic answers within 24 ``clk`` cycles of its address handshake (interface specification, "Accesses that meet"). The bench checks 48 cycles, so it would not see an access that takes 25 to 48.
 * Address 0x0118 (past the six subport counters) and 0x019C (past the seven block counters) are unmapped and answer SLVERR.
 * A dropped packet is unfinished, for DRAIN, until its end beat has been taken.
 * The issue stage skips a header read only for an access that has waited 16 cycles. An access waiting when the bank has a free cycle takes that cycle, so no skip can follow within 16 cycles. The bench checks the packets taken in the 12 cycles after the idle cycle, and sees a skip as a packet that comes out one cycle later than the packet taken before it.
