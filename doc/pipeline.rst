@@ -149,7 +149,7 @@ Every value below is computed at 17-bit signed width so that an MTU below the he
    * - tunnel header T
      - L - O - 20 or L - O - 40
    * - drop
-     - ENABLE low, entry not valid, over the MTU with fragmenting off, or F < T + 8 (first reason only)
+     - ENABLE low, entry not valid or a header that would pass 128 bytes, over the MTU with fragmenting off, or F < T + 8 or F < 8 (first reason only)
    * - first header length
      - L, or L + 8 for an IPv6 fragment
    * - first frame payload
@@ -163,6 +163,7 @@ Every value below is computed at 17-bit signed width so that an MTU below the he
 
 The plan also describes the packet's first output beat, so that an idle subport can be picked in cycle 4 without further work.
 A dropped packet's plan carries only the drop bit.
+The 128-byte and F < 8 tests meet only illegal profiles, where a header would overrun the two header beats or a fragment would carry no bytes and never end the packet. Their packets are counted as DROP_INVALID_TUNNEL and DROP_MIN_MTU.
 
 Scheduler and frame engines
 ---------------------------

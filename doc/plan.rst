@@ -235,7 +235,7 @@ Each fragment's IP payload is F = floor((MTU - H) / 8) x 8 bytes, except the las
 The fragmentable part of the datagram is the tunnel header (the T template bytes after the outer IP header) followed by the packet.
 The first fragment carries the whole template, and later fragments carry the template only up to the end of the outer IP header, regenerated, so the tunnel header rides in the first fragment alone.
 For IPv6 the fragment header is inserted after the 40-byte IPv6 header, and every template byte from O + 40 on moves up by 8.
-Templates used with IPv6 fragmentation are limited to 120 bytes, so that no emitted header exceeds 120 + 8 = 128 bytes, which is two beats.
+A packet fragmented over IPv6 with L over 120 counts as one on an illegal profile, so that no legal header exceeds 120 + 8 = 128 bytes, which is two beats. The plan stage drops a packet whose first or later header would pass 128 bytes, and one whose later fragments would carry under 8 bytes, since both can arise only from an illegal profile and would break the framing.
 The field-by-field values are given in the interface specification, section "Frames".
 
 A first fragment must carry the T bytes of tunnel header and at least 8 packet bytes, which needs F >= T + 8.
