@@ -22,7 +22,7 @@ The behaviour at each port and register is specified in the interface specificat
    * - reset pulse
      - at least 4 ``clk_axi`` cycles (8 ``clk`` cycles), both clocks running
    * - static IR drop, bump to cell
-     - 3% of the supply per rail
+     - 3% of the supply per rail, 2% for the block and 1% for the chip
    * - M7 left to the chip
      - 25 vertical bands of 4 um, one in every 12 um, about 1,550 tracks
    * - scan
@@ -160,9 +160,8 @@ Supply and IR drop
 ------------------
 
 The block has two supply pins, ``VDD`` and ``VSS``, both on the M9 straps and nowhere else.
-The chip's bumps sit directly over those straps, and no chip-level grid lies between a bump and the block.
-The block's analysis therefore starts at the bumps, and the 3% limit covers the whole on-die path from bump to cell.
-The package and the bumps themselves are outside that figure.
+The 3% limit covers the on-die path from bump to cell, and the package and the bumps themselves are outside it.
+The drops of the chip's path and of the block add, so the limit is shared out: the block takes 2% from the feed points below, and the chip keeps 1% for its bump map, pad and redistribution metal, and the chip metal that joins a bump to a strap where the bump does not fall exactly on a feed point.
 
 We assume a bump site every 50 um for each rail, centred on the die, with VSS offset from VDD by 25 um in x and in y.
 Each site is moved in x onto the nearest M9 strap of its net, which gives the points below (die coordinates).
@@ -183,13 +182,13 @@ Each site is moved in x onto the nearest M9 strap of its net, which gives the po
      - 25.17, 75.17, 125.17, 175.17
      - 24
 
-A chip bump map will not fall on these points in every copy, so we aim at no more than 2% in the block's own run and keep the rest for that difference.
 A chip whose bump map is coarser than 50 um per rail over the block must check the block's drop with its own bump map.
 The IR analysis charges 2.0 mW for each 256x128 macro and 0.8 mW for each 128x64, 19.2 mW in all, and the cells' power from the sign-off workload.
 
 On run route-i, before the edge straps, sign-off's static analysis at the bench's workload (49.9 mW) read 2.96% on VDD and 3.52% on VSS, both at the die's west edge, where the rails ran to their first strap with a stack at one end only.
-The floorplan now has a narrow strap of each net at the west edge and a VDD strap at the east edge. On run rel7, placed and routed with them, sign-off's static analysis at the bench's workload (49.8 mW) reads 2.03% (14.2 mV) on VSS and 2.29% (16.0 mV) on VDD, under the 3% budget on each rail.
+The floorplan now has a narrow strap of each net at the west edge and a VDD strap at the east edge. On run rel7, placed and routed with them, sign-off's static analysis at the bench's workload (49.8 mW) reads 2.03% (14.2 mV) on VSS and 2.29% (16.0 mV) on VDD, over the block's 2% on both rails.
 These figures hold for the bump sites above, and a coarser chip bump map raises them.
+Until a layout of the block meets its 2%, the chip must hold its own path to the share that the block leaves: 0.71% (5.0 mV) on VDD and 0.97% (6.8 mV) on VSS for release 1.0 (run rel7).
 
 Scan
 ----

@@ -802,9 +802,10 @@ Its DRC deck reported 3,882 ``M7.W.2`` markers, and 9,655 of the 10,000 shorts t
 IR drop
 ~~~~~~~
 
-The static drop is limited to 3% of the supply per rail, 21 mV at the typical corner (0.70 V).
-The bumps sit directly over our M9 straps with no chip grid in between, so our analysis from the bump sites covers the whole on-die path and the 3% is ours.
-We aim at no more than 2% (14 mV) in our own run and keep 1% for the difference between the real bump map and the feed points assumed here.
+The static drop is limited to 3% of the supply per rail, 21 mV at the typical corner (0.70 V), from bump to cell.
+The drops of the chip's path and of the block add, so the limit is shared out between the two levels.
+The block takes 2% (14 mV), measured from the assumed feed points below, and the chip keeps 1% for its own path: the real bump map, pad and redistribution metal, and the chip metal that joins a bump to our straps where it does not fall exactly on a feed point.
+The sign-off configuration holds the block to its 2%.
 
 The feed points are the chip's bump sites on the M9 straps, never a whole strap, because a whole strap fed at every point hides the lateral drop along M9.
 We assume a 50 um grid of sites per rail, centred on the die, with VSS offset from VDD by 25 um in x and in y.
@@ -876,7 +877,9 @@ Sign-off's IR check on the routed run route-i, with those stacks, read 2.96% on 
 West of the first band the rails ran 8.4 um (VDD) and 12.4 um (VSS) from the core edge to their first strap, with a stack at that end alone, under the ``tm_*`` input buffers and the input register's clock leaves.
 A narrow M9 strap of each net (0.44 um) now stands in the free 4 um strip at the west edge, and one VDD strap at the east edge over the last band, whose stacks keep their M7 on the last free track west of the band.
 On the same routed database our own analysis puts the worst VSS pin of route-i from 12.9 to 5.1 mV and the worst VDD pin at the west edge from 11.7 to 7.9 mV (record ir-edge).
-Run rel7 was placed and routed with these straps, and sign-off's IR check on it reads 2.03% (14.2 mV) on VSS and 2.29% (16.0 mV) on VDD at the bench's 49.8 mW (record rel7).
+Run rel7 was placed and routed with these straps, and sign-off's IR check on it reads 2.03% (14.2 mV) on VSS and 2.29% (16.0 mV) on VDD at the bench's 49.8 mW (record rel7), over the block's 2% on both rails.
+The largest share at the worst pins was the single-cut stack at the strap, about 80 ohm, which carried up to eight times the 10 uA of the budget above (records ir-stacks and ir-edge).
+A full-width strap therefore now takes three stacks at each crossing of a rail of its net, 0.5 um apart, which divides that share by three for two more M3, M5 and M7 tracks under each strap.
 
 Scan
 ----

@@ -79,11 +79,8 @@ max = 50
 figure = "cells_moved"
 max = 100
 
-# Nets rerouted: 1,500 was set from the 1,420 start nets whose pins the edits changed. From try 8
-# on, the ECO also takes the wires of 1,677 start nets that the router could not otherwise move
-# (eco/eco1_free_nets.tcl), so 3,097 start nets are routed again, as the router session counts
-# before routing; the goal was raised to 3,600 then, before that router call ended, with room for
-# nets that its later passes move to clear violations.
+# Nets rerouted: the 1,420 start nets whose pins the edits change, with room for the nets of the
+# repairs' buffers
 [[goal]]
 figure = "nets_rerouted"
-max = 3600
+max = 1500
