@@ -71,7 +71,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=tables",
-      "+test=set_df"
+      "+test=set_df",
+      "+test=illegal_profile"
     ]
   },
   "spec": "doc/plan.rst",

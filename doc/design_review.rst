@@ -510,6 +510,7 @@ The change after release 1.0 (commit e036fc7, run rel7) was reviewed in two step
 Rows R6.1 to R6.4 come from the review of the plan's section on the change, before any RTL was written.
 Rows R6.5 to R6.9 come from a reader who had no part in the work and read the RTL patch, the register list and the ECO script against that section before the script first ran on the routed database.
 The run record ``runs/eco1.rst`` holds the figures.
+The ECO was not finished, because the repairs of R7 change the RTL and the block is laid out again from RTL with the change in its sources. Its scripts and patches run at commit 7dabb14, and R6.3, R6.5 and R6.7 stay open for that ECO alone.
 
 .. list-table::
    :header-rows: 1
@@ -574,4 +575,45 @@ The run record ``runs/eco1.rst`` holds the figures.
      - The bench and the four-state bench expect ID 0x53450001, and no run covers DF.
      - ``eco/03_bench.patch`` adds ``test=set_df`` and SET_DF in existing runs, and ``eco/04_fourstate.patch`` the new ID.
      - sign-off bench, ``make eco-own-checks`` (four-state)
+     - fixed
+
+Repairs after layout (R7)
+-------------------------
+
+These faults were found on the laid-out block, release 1.0 and the ECO on it.
+Each RTL fix has a bench run that fails on the RTL before it and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: auto
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R7.1
+     - low
+     - An illegal profile (L < O + 20 or L < O + 40) gives T < 0, so F = 0 passes the F < T + 8 test. Every later fragment then carries min(F, bytes left) = 0 bytes and the subport sends 64-byte frames for ever (PROFILE 0x00000E14 at MTU 24).
+     - The plan also drops a fragmenting packet with F < 8 (DROP_MIN_MTU). A legal profile has T >= 0, so F >= T + 8 >= 8 already.
+     - ``test=illegal_profile``
+     - fixed
+   * - R7.2
+     - low
+     - A header over 128 bytes (L up to 255, L + 8 for an IPv6 fragment, or O + 20 and O + 48 for later fragments) gives beat 1 hdr_len - 64 header lanes with no bound, so ``mac_nbytes`` reads 65 to 127 (HDR_LEN 132, a 15-byte packet: 83).
+     - The plan drops a packet whose first or later header would pass 128 bytes, counted as DROP_INVALID_TUNNEL. The two flags are formed in the entry cycle from the profile alone.
+     - ``test=illegal_profile``
+     - fixed
+   * - R7.3
+     - medium
+     - The requirements share the 3% static drop between the levels, because their drops add, and the block's 2% share had been dropped from the plan. Run rel7 reads 2.29% on VDD and 2.03% on VSS, and the chip metal between a bump and a feed point comes on top.
+     - The 2% share is restored in the limits, the plan and the integration notes. A full-width M9 strap takes three rail stacks at each crossing instead of one, since the stack's 80 ohm was the largest share at the worst pins.
+     - sign-off ir on the new layout (not yet run), own IR analysis in the run record
+     - open
+   * - R7.4
+     - medium
+     - The ECO's nets-rerouted goal was raised from 1,500 to 3,600 while the router call that would break it ran, so a target was relaxed after the fact.
+     - The goal is 1,500 again, as set from the listed change, and the figure of 3,441 stands in the pending list with its cause.
+     - ``signoff/sundew_enc_eco1.toml``, pending list
      - fixed

@@ -117,8 +117,7 @@ Each run is between 900 and 23,000 cycles, and all ten together take about 5 s i
      - alternation from a write, field widths and reserved bits, nothing written on SLVERR, a group reaches the macro only with its last word, every template bit reads back at 0 and at 1, the identifiers switch exactly once from the old count to the written value, a lookup after a counter write on an idle tunnel takes the written value, a counter read under the same traffic returns the written value plus a number of lookups that lies between those taken before the read and those taken before its response, each access answers within 48 cycles of being taken (looser than the interface's 24 ``clk`` cycles from the address handshake), DRAIN is set for every subport with an earlier packet in flight and clear only when they have left, no packet taken within 12 cycles after the idle cycle comes out later than the packet before it, the trials include both an access that used the idle cycle and one that needed a skipped read, and all 16 bank-1 rounds finish while input is still queued
      - accesses that meet
 
-Release 1.1 (ECO 1) keeps this bench as a patch, ``eco/03_bench.patch`` with the model in ``eco/02_model.patch``, which ``make eco-src`` applies to the copy in ``build/eco1/src``.
-It adds an eleventh run, ``+test=set_df``, and sets SET_DF on some tunnels of ``workload``, ``latency``, ``frag_lanes`` and ``random`` (drawn from a generator of its own, so the other draws stay as they were).
+Release 1.1 adds two runs, ``+test=set_df`` for the outer DF flag and ``+test=illegal_profile`` for the plan's drops of R7.1 and R7.2, and sets SET_DF on some tunnels of ``workload``, ``latency``, ``frag_lanes`` and ``random`` (drawn from a generator of its own, so the other draws stay as they were).
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +130,12 @@ It adds an eleventh run, ``+test=set_df``, and sets SET_DF on some tunnels of ``
      - the worked checksum example with SET_DF 0 and 1, IPv4 fragment sets with SET_DF 1 on five profiles (one with the IP header across the beat boundary), IPv6 profiles with SET_DF 1, drops with SET_DF 1, packets at and one byte over the MTU, the offset sweep with SET_DF on, and two SET_DF writes under full-rate traffic, each between two counter writes to the same tunnel
      - ID reads 0x53450002, flags and offset and checksum 0x4000 and 0x210E with SET_DF and 0x0000 and 0x610E without, every fragment and every IPv6 frame without DF, and DF changing exactly once between the two identifier jumps around each SET_DF write
      - R6.4, R6.9
+   * - ``+test=illegal_profile``
+     - eight cases, each after both resets: HDR_LEN 20 (IPv4, MTU 24) and 40 (IPv6, MTU 50) with a 200-byte packet in four beats, HDR_LEN 132 with one 15-byte packet, MTUs from 0 up on eight profiles with L under O + H, every HDR_LEN from 129 to 255, IPv6 fragments with L from 121 to 128, later fragments whose IP header ends past byte 128 (IPv4 L 128 with O 110 to 126, IPv6 with O 82 to 100), odd O, tunnel-length fields outside the template or inside the IP header, HDR_LEN 0 and 1, and legal controls at L 120 (IPv6) and L 128 with O 108 (IPv4). Every packet on an illegal profile is followed by a legal packet on the same subport, on all four subports
+     - an illegal packet's frames are not predicted, since the outcome is not specified, but each frame has ``mac_nbytes`` 1 to 64 and 64 on every beat but the last, no beat falls outside a frame, no ``mac_sop`` comes while a frame is open, and the packet's output ends within bounds derived from ``tm_len`` and F; the legal packets around them are compared exactly, the counters read back exactly where they do not depend on an illegal packet's outcome, and the drop reasons add up to the subports' DROPPED counts
+     - R7.1, R7.2
+
+``+test=illegal_profile`` fails on the RTL before the plan's two drops: a subport sends more frames than the bound allows and the legal packet behind never leaves (HDR_LEN 20 at MTU 24, IPv6 at MTU 50, the MTU sweep, HDR_LEN 0 and 1), and ``mac_nbytes`` reads 83 for HDR_LEN 132, 91 for 129, 118 for an IPv6 fragment with L 121 and 106 for a later fragment with O 110. With the drops every case passes, and the twelve runs take about 6 s of simulation.
 
 On 1.0's RTL with only the bench and model patches applied, nine of the eleven runs fail (the ID in ``reset_core``, ``reset_axi`` and ``tables``, DF missing in the others), and with the RTL patch all eleven pass in about 6 s of simulation, with ``FIGURE throughput_pct`` 100 and ``FIGURE latency_cycles`` 9 as in release 1.0.
 

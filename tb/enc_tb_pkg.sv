@@ -19,6 +19,7 @@ package enc_tb_pkg;
   localparam int FRAME_ERROR = 1;
   localparam int FRAME_OPEN = 2;
   localparam int FRAME_LAZY = 3;
+  localparam int FRAME_FREE = 4;
 
   class tb_packet;
     int serial = 0;
@@ -41,6 +42,16 @@ package enc_tb_pkg;
     longint first_out_cycle = -1;
     longint done_cycle = -1;
     bit sent_frames = 1'b0;
+    // Packets on an illegal profile, whose frames are not predicted
+    bit illegal = 1'b0;
+    string shape = "";
+    int frame_limit = 0;
+    int beat_limit = 0;
+    int cycle_limit = 0;
+    int out_frames = 0;
+    longint out_start = -1;
+    bit late = 1'b0;
+    string problem = "";
   endclass
 
   class tm_beat;

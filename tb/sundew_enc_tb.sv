@@ -166,6 +166,14 @@ module sundew_enc_tb;
   bit block_open[4];
   tb_packet lazy_packets[$];
 
+  // Packets on illegal profiles, per subport since the last core reset
+  int free_packets[4];
+  int free_frames[4];
+  longint last_frame_end[4];
+  string case_label = "";
+  string case_first = "";
+  int case_errors = 0;
+
   // Output history for the hold rules
   bit monitor_on = 1'b0;
   bit reset_low_prev = 1'b1;
@@ -338,6 +346,15 @@ module sundew_enc_tb;
     end
   endfunction
 
+  // A predicted frame that the current first beat could start
+  function automatic bit starts_here(exp_frame item);
+    if (item == null)
+      return 1'b0;
+    if (item.mode == FRAME_LAZY || item.mode == FRAME_FREE)
+      return 1'b0;
+    return beat_matches(item);
+  endfunction
+
   function automatic exp_frame next_expected(int subport);
     while (expect_q[subport].size() > 0) begin
       exp_frame item;
@@ -345,6 +362,15 @@ module sundew_enc_tb;
       if (item.mode == FRAME_LAZY) begin
         expand_lazy(subport);
         continue;
+      end
+      // An illegal packet's placeholder stays at the head and takes every frame until one starts
+      // like the packet behind it
+      if (item.mode == FRAME_FREE) begin
+        if (expect_q[subport].size() > 1 && starts_here(expect_q[subport][1])) begin
+          void'(expect_q[subport].pop_front());
+          continue;
+        end
+        return item;
       end
       if (item.mode == FRAME_OPEN && expect_q[subport].size() > 1 && !beat_matches(item)) begin
         void'(expect_q[subport].pop_front());
@@ -409,7 +435,9 @@ module sundew_enc_tb;
       frame_bytes[subport] = 0;
       frame_beats[subport] = 0;
       sub_count[subport][OUT_FRAMES]++;
-      if (item != null) begin
+      if (item != null && item.mode == FRAME_FREE) begin
+        free_frame_start(subport, item.packet);
+      end else if (item != null) begin
         if (item.frame.fragment)
           sub_count[subport][OUT_FRAGMENTS]++;
         if (item.index == 0 && item.packet.first_out_cycle < 0) begin
@@ -436,6 +464,50 @@ module sundew_enc_tb;
         finish_frame(subport, item);
       current[subport] = null;
       frame_open[subport] = 1'b0;
+      last_frame_end[subport] = cyc;
+    end
+  endfunction
+
+  // An error of the illegal_profile run that is printed even past the error limit, so that every
+  // case of the run shows its own failure
+  function automatic void case_fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s: %s", cyc, case_label, message);
+  endfunction
+
+  // Frames of an illegal packet: only the framing and the bounds are judged
+  function automatic void free_problem(tb_packet packet, string message);
+    string text;
+    text = $sformatf("packet %0d on an illegal profile (%s, tm_len %0d, subport %0d): %s", packet.serial,
+                     packet.shape, packet.length, packet.subport, message);
+    if (packet.problem != "") begin
+      fail(text);
+      return;
+    end
+    packet.problem = message;
+    if (case_first == "")
+      case_first = text;
+    case_fail(text);
+  endfunction
+
+  function automatic void free_frame_start(int subport, tb_packet packet);
+    if (packet.out_start < 0)
+      packet.out_start = packet.accept_cycle > last_frame_end[subport] ? packet.accept_cycle : last_frame_end[subport];
+    packet.out_frames++;
+    free_frames[subport]++;
+    if (packet.out_frames == packet.frame_limit + 1)
+      free_problem(packet, $sformatf("more than %0d frames", packet.frame_limit));
+  endfunction
+
+  function automatic void free_beat(int subport, tb_packet packet, int nbytes);
+    if (nbytes < 1 || nbytes > 64 || (!mac_eop && nbytes != 64))
+      free_problem(packet, $sformatf("mac_nbytes %0d on beat %0d of frame %0d%s", nbytes, frame_beats[subport],
+                                     packet.out_frames - 1, mac_eop ? ", the last" : ""));
+    if (frame_beats[subport] == packet.beat_limit)
+      free_problem(packet, $sformatf("frame %0d runs past %0d beats", packet.out_frames - 1, packet.beat_limit));
+    if (!packet.late && cyc - packet.out_start > longint'(packet.cycle_limit)) begin
+      packet.late = 1'b1;
+      free_problem(packet, $sformatf("output still running %0d cycles after it could start", cyc - packet.out_start));
     end
   endfunction
 
@@ -453,6 +525,10 @@ module sundew_enc_tb;
   endfunction
 
   function automatic void compare_beat(int subport, exp_frame item, int nbytes);
+    if (item.mode == FRAME_FREE) begin
+      free_beat(subport, item.packet, nbytes);
+      return;
+    end
     if (item.mode == FRAME_ERROR && mac_eop && mac_err)
       return;
     for (int lane = 0; lane < nbytes; lane++) begin
@@ -481,6 +557,8 @@ module sundew_enc_tb;
 
   function automatic void finish_frame(int subport, exp_frame item);
     int length;
+    if (item.mode == FRAME_FREE)
+      return;
     length = frame_bytes[subport];
     case (item.mode)
       FRAME_WHOLE: begin
@@ -595,6 +673,17 @@ module sundew_enc_tb;
       void'(recent_cycle.pop_front());
     end
 
+    // The frames of a packet on an illegal profile are not specified, so they are not predicted.
+    // The model could not be asked anyway, since at F = 0 its fragment loop never ends.
+    if (packet.illegal) begin
+      exp_frame item = new;
+      item.packet = packet;
+      item.mode = FRAME_FREE;
+      expect_q[packet.subport].push_back(item);
+      free_packets[packet.subport]++;
+      return;
+    end
+
     if (packet.id_free || packet.df_free) begin
       exp_frame item = new;
       item.packet = packet;
@@ -654,9 +743,12 @@ module sundew_enc_tb;
   endfunction
 
   function automatic void clear_statistics();
-    for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < 6; k++)
         sub_count[s][k] = 0;
+      free_packets[s] = 0;
+      free_frames[s] = 0;
+    end
     for (int k = 0; k < 7; k++)
       block_count[k] = 0;
   endfunction
@@ -2820,6 +2912,475 @@ module sundew_enc_tb;
     check_counters();
   endtask
 
+  // Illegal profiles
+
+  // The run has a process of its own, and its cases are planned by functions and carried out by one
+  // loop. Verilator copies a task's body into every place that calls it, and the C++ compile time of
+  // the main initial block grows faster than its size.
+  localparam int ILLEGAL_CASES = 8;
+  bit illegal_start = 1'b0;
+  bit illegal_done = 1'b0;
+
+  tb_packet case_packets[$];
+  longint case_start;
+  int case_tunnels[$];
+  bit counter_written[512];
+  logic [15:0] plan_address[$];
+  logic [31:0] plan_data[$];
+  int probe_subport[$];
+  int probe_tunnel[$];
+  int probe_length[$];
+  int probe_follower[$];
+  int probe_follower_length[$];
+  bit probe_scripted = 1'b0;
+
+  // Profile use that the interface specification defines, with the packet's length
+  function automatic bit legal_use(int tunnel, int length);
+    enc_view view;
+    view = tables.view(tunnel);
+    if (view.hdr_len < 1 || view.hdr_len > 128 || view.ip_offset % 2 != 0)
+      return 1'b0;
+    if (view.hdr_len < view.ip_offset + ip_header_bytes(view))
+      return 1'b0;
+    if (view.tlen_enable && (view.tlen_offset + 2 > view.hdr_len ||
+                             (view.tlen_offset + 2 > view.ip_offset &&
+                              view.tlen_offset < view.ip_offset + ip_header_bytes(view))))
+      return 1'b0;
+    return !(view.ipv6 && view.frag_enable && needs_fragments(view, length) && view.hdr_len > 120);
+  endfunction
+
+  // Bounds on the output of an illegal packet. A frame holds at most a 255-byte template, the 8-byte
+  // fragment header and the whole packet. Every frame carries at least max(F, 8) of the at most
+  // 255 + tm_len fragmentable bytes, and four subports share the output port.
+  function automatic void mark_illegal(tb_packet packet);
+    bit [31:0] entry;
+    bit [23:0] shape;
+    int mtu;
+    int payload;
+    entry = tables.tunnel_config[packet.tunnel];
+    shape = tables.profile[entry[25:22]];
+    mtu = int'(entry[13:0]);
+    payload = ((mtu - (shape[15] ? 48 : 20)) >>> 3) * 8;
+    if (payload < 8)
+      payload = 8;
+    packet.illegal = 1'b1;
+    packet.shape = $sformatf("HDR_LEN %0d, IP_OFFSET %0d, IPV6 %0d, TLEN %0d/%0d, MTU %0d, FRAG_ENABLE %0d",
+                             shape[7:0], shape[14:8], shape[15], shape[22:16], shape[23], mtu, entry[27]);
+    packet.frame_limit = 1 + (255 + packet.length + payload - 1) / payload;
+    packet.beat_limit = (263 + packet.length + 63) / 64;
+    packet.cycle_limit = 64 + 4 * (packet.frame_limit * packet.beat_limit + (packet.length + 63) / 64);
+  endfunction
+
+  // Planned writes, carried out in order before the case's traffic
+  function automatic void plan_write(logic [15:0] address, logic [31:0] data);
+    plan_address.push_back(address);
+    plan_data.push_back(data);
+  endfunction
+
+  function automatic void plan_template(int entry, byte unsigned bytes[128], int length);
+    for (int word = 0; word < 4 * ((length + 15) / 16); word++)
+      plan_write(REG_TEMPLATE + 16'(128 * entry + 4 * word),
+                 {bytes[4 * word + 3], bytes[4 * word + 2], bytes[4 * word + 1], bytes[4 * word]});
+  endfunction
+
+  // Random bytes, with byte 0 apart from the legal templates so that frames can be told apart
+  function automatic void plan_noise_template(int entry);
+    byte unsigned bytes[128];
+    for (int i = 0; i < 128; i++)
+      bytes[i] = byte'(stim.rng.next());
+    bytes[0] = byte'(entry);
+    plan_template(entry, bytes, 128);
+  endfunction
+
+  function automatic bit [31:0] profile_value(int length, int offset, bit ipv6, int tlen, bit tlen_on);
+    return {8'h00, tlen_on, 7'(tlen), ipv6, 7'(offset), 8'(length)};
+  endfunction
+
+  // The tunnel table keeps its contents through both resets, so each counter is written once
+  function automatic void plan_tunnel(int tunnel, int mtu, int entry, int profile, bit fragment);
+    if (!counter_written[tunnel]) begin
+      plan_write(REG_TUNNEL + 16'(8 * tunnel), stim.rng.next());
+      tables.doubt[tunnel] = 0;
+      counter_written[tunnel] = 1'b1;
+    end
+    plan_write(REG_TUNNEL + 16'(8 * tunnel + 4), config_word(mtu, entry, profile, 1, fragment));
+    case_tunnels.push_back(tunnel);
+  endfunction
+
+  // PROFILE[0] is the VXLAN over IPv4 stack in TEMPLATE[0], sent whole on tunnel 0 and fragmented on tunnel 2
+  function automatic void plan_legal_set();
+    plan_write(REG_PROFILE, {8'h00, tables.profile_word(PROFILE_VXLAN4)});
+    plan_tunnel(0, 1500, 0, 0, 1'b1);
+    plan_tunnel(2, 200, 0, 0, 1'b1);
+  endfunction
+
+  // A probe packet and a legal packet behind it on its subport; with no follower, a lone legal packet
+  function automatic void plan_probe(int subport, int tunnel, int length, int follower, int follower_length);
+    probe_subport.push_back(subport);
+    probe_tunnel.push_back(tunnel);
+    probe_length.push_back(length);
+    probe_follower.push_back(follower);
+    probe_follower_length.push_back(follower_length);
+  endfunction
+
+  function automatic void plan_random_probe(int subport, int tunnel, int longest);
+    plan_probe(subport, tunnel, stim.rng.range(1, longest), stim.rng.percent(50) ? 0 : 2, stim.rng.range(1, 300));
+  endfunction
+
+  // Probes are sent once the writes are done, so that the bench's copy of the tables is up to date
+  function automatic void send_probes();
+    foreach (probe_tunnel[i]) begin
+      tb_packet packet;
+      packet = send_packet(probe_subport[i], probe_tunnel[i], probe_length[i], probe_scripted);
+      if (probe_follower[i] >= 0) begin
+        if (!legal_use(probe_tunnel[i], probe_length[i]))
+          mark_illegal(packet);
+        case_packets.push_back(packet);
+        if (!legal_use(probe_follower[i], probe_follower_length[i]))
+          fail($sformatf("follower tunnel %0d is not legal", probe_follower[i]));
+        void'(send_packet(probe_subport[i], probe_follower[i], probe_follower_length[i], probe_scripted));
+      end
+    end
+    probe_subport.delete();
+    probe_tunnel.delete();
+    probe_length.delete();
+    probe_follower.delete();
+    probe_follower_length.delete();
+  endfunction
+
+  function automatic string case_name(int which);
+    case (which)
+      0: return "HDR_LEN 20 IPv4 at MTU 24";
+      1: return "HDR_LEN 40 IPv6 at MTU 50";
+      2: return "MTU 0 up on profiles with L under O + H";
+      3: return "HDR_LEN 132 IPv4, one 15-byte packet";
+      4: return "HDR_LEN 129 to 255 at MTU 16383";
+      5: return "IPv6 first fragments, L + 8 over 128";
+      6: return "later fragments, O + H over 128";
+      default: return "odd offsets, misplaced tunnel length fields, HDR_LEN 0 and 1";
+    endcase
+  endfunction
+
+  // Fifteen profiles a round for HDR_LEN 129 to 255, the last round IPv6
+  function automatic int case_rounds(int which);
+    return which == 4 ? 10 : 1;
+  endfunction
+
+  function automatic int case_limit(int which);
+    case (which)
+      2: return 8000;
+      5, 6, 7: return 5000;
+      default: return 2000;
+    endcase
+  endfunction
+
+  // The reported cases of a fragment payload of 0, set up as reported
+  function automatic void plan_zero_payload(bit ipv6);
+    byte unsigned bytes[128];
+    bit [23:0] word;
+    word = tables.profile_word(PROFILE_VXLAN4);
+    if (!ipv6) begin
+      tables.make_template(0, word, stim.rng, bytes);
+      plan_template(0, bytes, 64);
+      tables.make_template(16, word, stim.rng, bytes);
+      plan_template(16, bytes, 64);
+      for (int entry = 1; entry <= 4; entry++)
+        plan_noise_template(entry);
+    end
+    plan_legal_set();
+    plan_write(REG_PROFILE + 16'h4, ipv6 ? 32'h0000_8E28 : 32'h0000_0E14);
+    plan_write(REG_TUNNEL + 16'h8, 32'h0000_0000);
+    plan_write(REG_TUNNEL + 16'hC, ipv6 ? 32'h0C40_4032 : 32'h0C40_4018);
+    tables.doubt[1] = 0;
+    counter_written[1] = 1'b1;
+    case_tunnels.push_back(1);
+    probe_scripted = 1'b1;
+    plan_probe(0, 1, 200, 0, 100);
+    plan_probe(1, 0, 100, -1, 0);
+  endfunction
+
+  // Fragment payloads from negative through 0 to two units, on profiles whose L is under O + H
+  function automatic void plan_small_mtu();
+    int lengths[8] = '{20, 33, 10, 100, 40, 53, 20, 100};
+    int offsets[8] = '{14, 14, 0, 126, 14, 14, 0, 80};
+    int probes;
+    plan_legal_set();
+    for (int slot = 1; slot <= 8; slot++)
+      plan_write(REG_PROFILE + 16'(4 * slot), profile_value(lengths[slot - 1], offsets[slot - 1], slot >= 5, 0, 1'b0));
+    probes = 0;
+    for (int slot = 1; slot <= 8; slot++) begin
+      int header;
+      header = slot >= 5 ? 48 : 20;
+      for (int mtu = 0; mtu <= header + 17; mtu += mtu < header - 8 ? 4 : 1) begin
+        plan_tunnel(16 + probes, mtu, 1 + slot % 4, slot, 1'b1);
+        plan_random_probe(probes % 4, 16 + probes, 300);
+        probes++;
+      end
+    end
+  endfunction
+
+  // The reported template over 128 bytes, sent whole, then every HDR_LEN from 129 to 255
+  function automatic void plan_long_template(int round);
+    if (round < 0) begin
+      plan_write(REG_PROFILE, 32'h0000_0E84);
+      plan_write(REG_TUNNEL, 32'h0000_0000);
+      plan_write(REG_TUNNEL + 16'h4, 32'h0C00_3FFF);
+      tables.doubt[0] = 0;
+      counter_written[0] = 1'b1;
+      case_tunnels.push_back(0);
+      plan_write(REG_PROFILE + 16'h4, {8'h00, tables.profile_word(PROFILE_VXLAN4)});
+      plan_tunnel(1, 1500, 16, 1, 1'b1);
+      probe_scripted = 1'b1;
+      plan_probe(0, 0, 15, 1, 100);
+      plan_probe(1, 1, 100, -1, 0);
+      return;
+    end
+    if (round == 0) begin
+      plan_legal_set();
+      for (int slot = 1; slot <= 15; slot++)
+        plan_tunnel(16 + slot, 16383, 1 + slot % 4, slot, 1'b1);
+    end
+    for (int slot = 1; slot <= 15; slot++) begin
+      int length;
+      length = round < 9 ? 129 + 15 * round + slot - 1 : 129 + 9 * (slot - 1);
+      if (length > 255)
+        continue;
+      plan_write(REG_PROFILE + 16'(4 * slot), profile_value(length, 14, round == 9, 38, 1'b1));
+      plan_random_probe(slot % 4, 16 + slot, 200);
+    end
+  endfunction
+
+  // Fragment headers past the two header beats. A first IPv6 fragment has L + 8 bytes of header,
+  // and every later fragment O + 20 (IPv4) or O + 48 (IPv6). The legal profiles among them (IPv6 with
+  // L 120, IPv4 with L 128 and O 108) are predicted in full, and so are the packets sent at the MTU.
+  function automatic void plan_fragment_header(bit later);
+    int lengths[$];
+    int offsets[$];
+    bit ipv6[$];
+    if (!later) begin
+      lengths = '{121, 122, 124, 126, 127, 128, 128, 128, 128, 120, 120};
+      offsets = '{14, 14, 14, 14, 14, 14, 50, 80, 90, 14, 80};
+      ipv6 = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+    end else begin
+      lengths = '{128, 128, 128, 128, 128, 128, 120, 120, 120, 128};
+      offsets = '{110, 112, 116, 120, 126, 108, 82, 90, 100, 100};
+      ipv6 = '{0, 0, 0, 0, 0, 0, 1, 1, 1, 1};
+    end
+    plan_legal_set();
+    foreach (lengths[i]) begin
+      plan_write(REG_PROFILE + 16'(4 * (i + 1)), profile_value(lengths[i], offsets[i], ipv6[i], 0, 1'b0));
+      plan_tunnel(17 + i, 300, 1 + i % 4, i + 1, 1'b1);
+      plan_tunnel(33 + i, 300, 1 + i % 4, i + 1, 1'b0);
+    end
+
+    // Over the MTU, with a second fragment of a few bytes, at the MTU, and over it with fragmenting off
+    foreach (lengths[i]) begin
+      int over;
+      int short_last;
+      over = 300 - (lengths[i] - offsets[i]);
+      short_last = (ipv6[i] ? 248 : 280) - (lengths[i] - offsets[i] - (ipv6[i] ? 40 : 20)) + stim.rng.range(1, 40);
+      plan_probe(i % 4, 17 + i, 400, 0, stim.rng.range(1, 300));
+      plan_probe((i + 1) % 4, 17 + i, over + stim.rng.range(1, 900), 2, stim.rng.range(1, 300));
+      plan_probe((i + 2) % 4, 17 + i, short_last, 2, stim.rng.range(1, 300));
+      if (over >= 1)
+        plan_probe((i + 3) % 4, 17 + i, over, 0, stim.rng.range(1, 300));
+      plan_probe(i % 4, 33 + i, over + 100, 2, stim.rng.range(1, 300));
+    end
+  endfunction
+
+  // Odd IP offsets, tunnel length fields past the template or inside the IP header, and HDR_LEN 0
+  // and 1, over a spread of MTUs
+  function automatic void plan_other_fields();
+    int mtus[9] = '{0, 20, 28, 48, 60, 100, 300, 1500, 16383};
+    bit [31:0] shapes[9];
+    shapes[0] = profile_value(50, 15, 1'b0, 38, 1'b1);
+    shapes[1] = profile_value(70, 13, 1'b1, 58, 1'b1);
+    shapes[2] = profile_value(50, 14, 1'b0, 49, 1'b1);
+    shapes[3] = profile_value(70, 14, 1'b1, 69, 1'b1);
+    shapes[4] = profile_value(128, 14, 1'b0, 127, 1'b1);
+    shapes[5] = profile_value(0, 0, 1'b0, 0, 1'b0);
+    shapes[6] = profile_value(1, 0, 1'b1, 0, 1'b0);
+    shapes[7] = profile_value(50, 14, 1'b0, 20, 1'b1);
+    shapes[8] = profile_value(70, 14, 1'b1, 13, 1'b1);
+    plan_legal_set();
+    for (int slot = 1; slot <= 9; slot++)
+      plan_write(REG_PROFILE + 16'(4 * slot), shapes[slot - 1]);
+    for (int slot = 1; slot <= 9; slot++)
+      foreach (mtus[m]) begin
+        int tunnel;
+        tunnel = 16 + 9 * (slot - 1) + m;
+        plan_tunnel(tunnel, mtus[m], 1 + slot % 4, slot, m % 3 != 2);
+        plan_random_probe(tunnel % 4, tunnel, 400);
+      end
+  endfunction
+
+  function automatic void plan_case(int which, int round);
+    probe_scripted = 1'b0;
+    case (which)
+      0, 1: plan_zero_payload(which == 1);
+      2: plan_small_mtu();
+      3: plan_long_template(-1);
+      4: plan_long_template(round);
+      5, 6: plan_fragment_header(which == 6);
+      default: plan_other_fields();
+    endcase
+    if (round == 0)
+      plan_write(REG_CTRL, 32'h1);
+  endfunction
+
+  task automatic read_within(logic [15:0] address, int low, int high, string what, output int value);
+    logic [31:0] data;
+    int response;
+    axi_read(address, data, response);
+    value = int'(data);
+    if (response != OKAY)
+      fail($sformatf("read of %s (%h) gave response %0d", what, address, response));
+    else if (low == high && value != low)
+      fail($sformatf("%s reads %0d, expected %0d", what, value, low));
+    else if (value < low || value > high)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", what, value, low, high));
+  endtask
+
+  // Counters: the drop reason and fragment count of an illegal packet are open, every other count is
+  // exact. Expected values and bounds are in one table, so that one read serves every counter.
+  task automatic check_counters_open();
+    string names[6] = '{"IN_PACKETS", "OUT_FRAMES", "OUT_FRAGMENTS", "DROPPED", "ERRORED", "DISCARDED_BEATS"};
+    string block_names[7] = '{"DROP_DISABLED", "DROP_INVALID_TUNNEL", "DROP_OVER_MTU", "DROP_MIN_MTU",
+                              "ERR_LENGTH", "ERR_NBYTES", "ERR_MISSING_END"};
+    int illegal;
+    int dropped;
+    int reasons;
+    illegal = 0;
+    dropped = 0;
+    reasons = 0;
+    for (int s = 0; s < 4; s++)
+      illegal += free_packets[s];
+    for (int n = 0; n < 31; n++) begin
+      logic [15:0] address;
+      string what;
+      int low;
+      int high;
+      int value;
+      if (n < 24) begin
+        int s;
+        int k;
+        s = n / 6;
+        k = n % 6;
+        address = REG_SUBPORT_COUNTERS + 16'(32 * s + 4 * k);
+        what = $sformatf("subport %0d %s", s, names[k]);
+        low = sub_count[s][k];
+        high = low + (k == OUT_FRAGMENTS ? free_frames[s] : k == DROPPED ? free_packets[s] : 0);
+      end else begin
+        address = REG_BLOCK_COUNTERS + 16'(4 * (n - 24));
+        what = block_names[n - 24];
+        low = block_count[n - 24];
+        high = low + (n - 24 <= DROP_MIN_MTU ? illegal : 0);
+      end
+      read_within(address, low, high, what, value);
+      if (n < 24 && n % 6 == DROPPED)
+        dropped += value;
+      if (n >= 24 && n - 24 <= DROP_MIN_MTU)
+        reasons += value;
+    end
+    if (reasons != dropped)
+      fail($sformatf("drop reasons add up to %0d, the subports dropped %0d", reasons, dropped));
+  endtask
+
+  task automatic report_case();
+    int illegal;
+    int with_frames;
+    int frames;
+    bit shown[string];
+    illegal = 0;
+    with_frames = 0;
+    frames = 0;
+    foreach (case_packets[i])
+      if (case_packets[i].illegal) begin
+        illegal++;
+        if (case_packets[i].out_frames > 0)
+          with_frames++;
+        frames += case_packets[i].out_frames;
+      end
+    $display("illegal_profile: %s: %0d of %0d probes illegal, %0d of those sent (%0d frames), %0d cycles, %s",
+             case_label, illegal, case_packets.size(), with_frames, frames, cyc - case_start,
+             errors == case_errors ? "pass" : $sformatf("FAIL with %0d errors", errors - case_errors));
+    if (case_first != "")
+      $display("illegal_profile: first problem of an illegal packet: %s", case_first);
+
+    // First problem of each profile and MTU that had one
+    foreach (case_packets[i])
+      if (case_packets[i].problem != "" && !shown.exists(case_packets[i].shape) && shown.num() < 12) begin
+        shown[case_packets[i].shape] = 1'b1;
+        $display("  packet %0d (%s, tm_len %0d, subport %0d): %s", case_packets[i].serial, case_packets[i].shape,
+                 case_packets[i].length, case_packets[i].subport, case_packets[i].problem);
+      end
+  endtask
+
+  // Packets on illegal profiles, each followed on its subport by a legal packet. Both resets come
+  // before each case, so that a case that hangs a subport cannot hide the next one, and a case that
+  // has failed stops waiting for its traffic soon after.
+  task automatic run_illegal_profile();
+    foreach (counter_written[t])
+      counter_written[t] = 1'b0;
+    for (int which = 0; which < ILLEGAL_CASES; which++) begin
+      traffic_on = 1'b0;
+      wait_cycles(2);
+      script.delete();
+      for (int s = 0; s < 4; s++)
+        sub_queue[s].delete();
+      bench_reset();
+      case_label = case_name(which);
+      case_first = "";
+      case_errors = errors;
+      case_packets.delete();
+      case_tunnels.delete();
+      case_start = cyc;
+      idle_pct = 0;
+      blocked_pct = 0;
+
+      for (int round = 0; round < case_rounds(which) && errors == case_errors; round++) begin
+        int waited;
+        int after_error;
+        plan_case(which, round);
+        foreach (plan_address[i])
+          write_ok(plan_address[i], plan_data[i]);
+        plan_address.delete();
+        plan_data.delete();
+        wait_cycles(8);
+        send_probes();
+
+        traffic_on = 1'b1;
+        waited = 0;
+        after_error = 0;
+        while (!scoreboard_empty() && waited < case_limit(which) && after_error < 400) begin
+          @(negedge clk);
+          waited++;
+          if (errors > case_errors)
+            after_error++;
+        end
+        if (!scoreboard_empty()) begin
+          case_fail($sformatf("traffic not drained after %0d cycles", waited));
+          for (int s = 0; s < 4; s++)
+            if (expect_q[s].size() > 0)
+              $display("  subport %0d: %0d beats to send, next %s", s, sub_queue[s].size(), frame_name(expect_q[s][0]));
+        end
+        traffic_on = 1'b0;
+      end
+
+      wait_cycles(100);
+      check_counters_open();
+      check_tunnel_counters(case_tunnels);
+      report_case();
+      case_label = "";
+    end
+  endtask
+
+  initial begin
+    wait (illegal_start);
+    run_illegal_profile();
+    illegal_done = 1'b1;
+  end
+
   initial begin
     int response;
     axil_awaddr = '0;
@@ -2843,6 +3404,7 @@ module sundew_enc_tb;
       frame_bytes[s] = 0;
       frame_beats[s] = 0;
       block_open[s] = 1'b0;
+      last_frame_end[s] = 0;
     end
     clear_statistics();
 
@@ -2874,6 +3436,10 @@ module sundew_enc_tb;
       "reset_axi": run_reset_axi();
       "tables": run_tables();
       "set_df": run_set_df();
+      "illegal_profile": begin
+        illegal_start = 1'b1;
+        wait (illegal_done);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
