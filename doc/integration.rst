@@ -56,7 +56,7 @@ After the core reset the block is disabled, and software loads the profiles, tun
 ``tm_ready`` rises one cycle after ``rst_n`` is released, even while the block is disabled, so the TM is never held and a disabled block drops what it takes.
 
 A tunnel that runs path-MTU discovery gets SET_DF (bit 28 of ``TUNNEL[t].CONFIG``), and its IPv4 packets that are sent whole then carry DF, while its fragments never do.
-Software can tell from ID, which reads 0x53450002 in release 1.1 (ECO 1), that the block honours the bit.
+Software can tell from ID, which reads 0x53450002 in release 1.1, that the block honours the bit.
 Release 1.0 (commit e036fc7, ID 0x53450001) only stores bit 28 and sends flags and offset 0 for unfragmented packets.
 
 Either reset may also be asserted alone, and the table below gives what each does.

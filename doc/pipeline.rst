@@ -3,7 +3,7 @@ Sundew-ENC packet pipeline
 
 The packet pipeline takes beats from the traffic manager, holds them in one skid queue per subport, and sends one output beat a cycle to the MAC.
 Each output beat is planned in the issue stage and then built in four more stages from three sources: the outer header, the rotated payload beat and the subport's residue.
-This note describes the pipeline of release 1.1 (ECO 1), which is ``rtl/`` with ``eco/01_rtl.patch`` applied, for a colleague who needs to change or verify it.
+This note describes the pipeline of release 1.1 (``rtl/``) for a colleague who needs to change or verify it.
 The port behaviour itself is specified in the interface document, and the encapsulation rules in the plan.
 
 Stages
@@ -275,7 +275,7 @@ Outer DF
 DF is a bit of the packet plan, formed in cycle 3 as SET_DF and not IPv6 and not fragmented, from the SET_DF bit that the plan registers with the tunnel entry in cycle 2.
 The header builder only writes the bit it is given.
 The bit sits at the most significant end of the packet plan in each queue entry (``packet_plan_t``) and of the engine's copy of the plan, and right below the valid bit of the issued beat (``issue_t``).
-New members go at those ends so that ECO 1 renumbers no existing register bit and stays a set of named edits on the routed database.
+New members went at those ends so that the change, first made as an ECO on release 1.0's routed database, renumbered no existing register bit.
 
 The header-build cycle holds the block's worst setup path (+6.9 ps at SS in run rel7, header register to header builder).
 The same header-register bit can hold DF for one value of O and a checksum bit for another (bit 6 of lane 24 is DF for O = 18 and checksum bit 14 for O = 14), so a DF term in the cycle 6 checksum adder would change the next state of nearly every header lane.
