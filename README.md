@@ -86,6 +86,7 @@ The release 1.1 figures are from run rel8 (flow inputs of commit ce14acf) as far
 - CI places without the routability and timing loops (`CI_PLACE_SETTINGS`, `doc/own_checks.rst`), so its checks judge structure, not wire length or timing. The flow's own placement runs only in `make`.
 - Mutant survivors that no port-level test sees are explained in `doc/verification.rst` (28 of 30 caught, 18 of 20 in control logic).
 - The bench checks the AXI access bound at 48 `clk` cycles, looser than the interface's 24, and applies `rst_axi_n` only four `clk_axi` cycles after a table write's handshake (`doc/verification.rst`).
+- Synthesis hashes the whole of `design.json`, so a change to the bench's runs there redoes synthesis and every stage after it, although the netlist does not change.
 - ECO 1's scripts work on rel7's database and 1.0's synthesized netlist (`ECO_PICK_DRIVERS`), so they run at commit 7dabb14 only.
 - The other open rows of the design review (R5.4, R5.9, R5.10, R5.35 partly, R6.3, R6.5, R6.7 for ECO 1, and R7.3) are listed in `doc/design_review.rst` with their state.
 
