@@ -190,7 +190,8 @@ package enc_model;
       result.drop = DROP_DISABLED;
       return result;
     end
-    if (!view.valid) begin
+    // A header longer than the two header beats is an illegal profile, dropped as an invalid tunnel
+    if (!view.valid || length > 128) begin
       result.drop = DROP_INVALID_TUNNEL;
       return result;
     end
@@ -216,9 +217,15 @@ package enc_model;
       return result;
     end
 
+    if (length + (view.ipv6 ? 8 : 0) > 128 || offset + header + (view.ipv6 ? 8 : 0) > 128) begin
+      result.drop = DROP_INVALID_TUNNEL;
+      return result;
+    end
+
+    // A payload under 8 bytes, possible only with T < 0, would never use up the packet
     payload = fragment_payload(view);
     tunnel = tunnel_header_bytes(view);
-    if (payload < tunnel + 8) begin
+    if (payload < tunnel + 8 || payload < 8) begin
       result.drop = DROP_MIN_MTU;
       return result;
     end
