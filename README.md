@@ -4,7 +4,7 @@ Sundew-ENC is the egress encapsulation and outer-fragmentation slice of a carrie
 It takes packets from the traffic manager on a 512-bit stream channelized across four subports, looks up each packet's tunnel, puts a stacked outer header from a template in front of it, cuts packets over the path MTU into IP fragments with regenerated headers, and sends them to the MAC.
 The block is one flat level, `sundew_enc`, with 12 SRAM macros (eight `fakeram_256x128` for the header cache, four `fakeregfile_128x64` for the tunnel table), closed in ASAP7 at 1.0 GHz and replicated 32 times on the chip.
 
-![routed layout](runs/final_latest.png)
+![release 1.1 after global routing, run rel8 (make image on 5_1_grt.odb)](runs/rel8_grt.png)
 
 ## Status
 
@@ -13,7 +13,7 @@ The locked limits now give the block 2% of static IR drop per rail, its share of
 Release 1.0 (commit e036fc7, run rel7) was signed off under the earlier 3% limit, and its sign-off reads VDD 2.29% (16.0 mV) and VSS 2.03% (14.2 mV), so it misses the 2% share on both rails.
 `signoff/pending` lists that miss, and the integration notes give the chip the share that rel7 leaves (0.71% on VDD, 0.97% on VSS).
 
-The block is being laid out again from RTL as release 1.1, in run rel8: the flow of commit ce14acf, `make NUM_CORES=12` from an empty `build/`.
+The block is being laid out again from RTL as release 1.1, in run rel8: the flow of commit ce14acf, made stage by stage with `make NUM_CORES=12` from an empty `build/`.
 Its RTL carries three changes on release 1.0's:
 
 - SET_DF, the outer DF flag in TUNNEL[t].CONFIG bit 28, and ID 0x53450002 (`doc/interface.rst`), which ECO 1 had patched in.
