@@ -225,7 +225,8 @@ In place-3 the setup figures are those of the scan enable, which the flow SDC th
 Timed again with the corrected SDC, the same database gives -111.0 ps and -2.6 ns (see its record).
 
 ``place_latest.png`` is the layout of place-3, and ``final_latest.png`` the routed layout of rel7, drawn by ``make image IMAGE_ODB=<rel7>/6_final.odb IMAGE_OUT=runs/final_latest.png``.
-It shows standard-cell density in 1 um squares (fill, taps, M1 and M2 left out), the macros as labelled boxes, the M9 straps in orange and the reserved M7 bands in blue.
+``rel8_grt.png`` is rel8 after global routing, drawn the same way from a copy of its ``5_1_grt.odb``.
+Each shows standard-cell density in 1 um squares (fill, taps, M1 and M2 left out), the macros as labelled boxes, the M9 straps in orange and the reserved M7 bands in blue.
 
 The choice of ``SKID_DEPTH`` from the first synthesis and the throughput run is recorded in `skid_depth <skid_depth.rst>`_.
 
