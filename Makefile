@@ -63,7 +63,9 @@ LATE_REPAIR = HOLD_SLACK_MARGIN=5 SETUP_SLACK_MARGIN=20
 # Register clock nets over CTS_LEAF_SLEW_LIMIT (ps, SS, placement estimate) after the tree are split,
 # at most CTS_LEAF_SPLITS times each (flow/clock_split.tcl). Leaf nets route on the signal layers and
 # came out up to 1.49 times the estimate in route-i, against the clock check's 60 ps at TT.
-CTS_SETTINGS = CTS_LEAF_SLEW_LIMIT=40 CTS_LEAF_SPLITS=3
+# HEADER_SRAM_CLOCK_DELAY buffers (BUFx2, about 15 ps each at SS) take that much of the header-cache
+# macros' clock lead back for their address pins (flow/post_cts.tcl, run record rel8).
+CTS_SETTINGS = CTS_LEAF_SLEW_LIMIT=40 CTS_LEAF_SPLITS=3 HEADER_SRAM_CLOCK_DELAY=4
 
 cts: place
 	@scripts/stage cts $(STAMPS)/place flow/config.mk $(CTS_TCL) $(SDC) -- \

@@ -109,6 +109,7 @@ foreach inst [$block getInsts] {
   lappend registers [list {*}[$inst getLocation] $clock_pin]
 }
 set index 0
+set header_leaves {}
 foreach entry $macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set macro [$block findInst $inst_name]
@@ -154,6 +155,9 @@ foreach entry $macro_clock_pins {
   $buffer setLocation $x [expr {$pin_y - $pin_y % round(0.27 * $dbu)}]
   $buffer setPlacementStatus PLACED
   utl::report "SRAM clock $inst_name/$pin_name on [$parent getName] ([format %.1f [expr {double($best) / $dbu}]] um to [[$nearest getInst] getName])"
+  if {[[$macro getMaster] getName] eq "fakeram_256x128"} {
+    lappend header_leaves [list [$buffer getName] $x [expr {$pin_y - $pin_y % round(0.27 * $dbu)}]]
+  }
   incr index
 }
 
@@ -164,6 +168,24 @@ source flow/scan_leaf_order.tcl
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Header-cache clock lead
+# A header-cache macro on the ungated net comes out about 100 ps ahead of its read registers at SS,
+# which the read side does not need: on rel8's global routing its address pins missed setup by up
+# to 69 ps while its read paths kept 141 ps or more. HEADER_SRAM_CLOCK_DELAY buffers ahead of each
+# header-cache leaf buffer give part of that lead back to the address side. The macros' input
+# hold, 50 ps, still has the rest of the lead and the drivers' clock-to-output.
+set header_delay [expr {[info exists ::env(HEADER_SRAM_CLOCK_DELAY)] ? $::env(HEADER_SRAM_CLOCK_DELAY) : 0}]
+foreach leaf $header_leaves {
+  lassign $leaf name x y
+  for {set stage 0} {$stage < $header_delay} {incr stage} {
+    insert_buffer -load_pins [get_pins $name/A] -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_delay_$stage -net_name ${name}_delay_$stage
+  }
+}
+utl::report "Header-cache SRAM clocks: $header_delay buffers ahead of each leaf buffer"
 estimate_parasitics -placement
 
 # Port register groups
