@@ -692,6 +692,7 @@ After the tree is built, each pin is put back on a leaf buffer of its own (BUFx4
 That buffer hangs on the ungated clock net above the clock gate of the registers that take the macro's read data, so the macros are never gated off.
 
 This clocks each macro ahead of its read registers by about the delay of their clock gate and the subtree below it.
+For the header cache, four BUFx2 ahead of the leaf buffer then give back about 68 ps of that lead at SS (``HEADER_SRAM_CLOCK_DELAY``).
 In run route-b, with extracted parasitics, the lead was 98.7 to 114.0 ps for the header cache and 16.3 to 22.0 ps for the tunnel table, and in route-e about 90 to 100 ps for the header cache.
 The lead is a designed figure.
 It gives the read cycle that much more time, and it costs the same time on the setup of the SRAM inputs (address, write data and enables), which sign-off timing must still meet.
@@ -719,6 +720,8 @@ A macro clocked later than its read registers passes the check, because that cos
 
 Run route-b was judged against an earlier rule that no macro may be clocked ahead of its read registers, so its 12 SRAM items failed.
 In runs route-i (header cache 72.6 to 103.6 ps, tunnel table 12.7 to 20.3 ps) and rel7 every macro passes these limits, and sign-off's slack check passes setup and hold into the SRAM inputs.
+On rel8's global routing, with release 1.1's RTL, the header-cache address pins missed setup by up to 68 ps with a lead of 96.9 to 109.2 ps at SS, while the read paths of the same macros kept 141 ps or more, so the lead was worth more on the address side.
+With the four buffers the lead is 25.8 to 40.3 ps at SS after the tree (record rel8).
 
 ``clk_axi``
 ~~~~~~~~~~~

@@ -81,7 +81,7 @@ The release 1.1 figures are from run rel8 (flow inputs of commit ce14acf) as far
 - The final stage's clock leaf swaps do not work out port offsets or the clk_axi balance again, which the own clock check and sign-off judge afterwards (design review R5.28).
 - The tree stage's clock net split cuts scan links across clock nets and moves arrivals below a split tree net without reporting them again (R5.33, R5.34). The stage's hold repair covers the links, and sign-off's clocks and slack pass on rel7.
 - 306 SRAM channel rail ends have no stack of their own (`runs/cts-next.rst`), and the M8 mesh breaks the kit rules M8.S.6, M8.S.8 and M8.W.2, which sign-off does not judge (R5.13 to R5.15).
-- The header-cache clock lead (84.0 to 116.5 ps) is within the plan's limit but was not set from both slacks (R5.2).
+- The header-cache clock lead is set by a fixed chain of four buffers, chosen from rel8's slacks, and is not worked out again from both slacks in each run (R5.2).
 - The port register step after the tree calls procedures of sign-off's SDC library outside its documented interface, so a new version of that library can stop the tree stage.
 - CI places without the routability and timing loops (`CI_PLACE_SETTINGS`, `doc/own_checks.rst`), so its checks judge structure, not wire length or timing. The flow's own placement runs only in `make`.
 - Mutant survivors that no port-level test sees are explained in `doc/verification.rst` (28 of 30 caught, 18 of 20 in control logic).
