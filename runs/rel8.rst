@@ -73,4 +73,31 @@ Hold repair after global routing took 1,711 buffers, against rel7's 93, for 2,25
 Detailed routing
 ----------------
 
-The route stage started from this database at 14:45 UTC on 12 threads.
+The route stage started from this database at 14:45 UTC on 12 threads, and it was stopped in its third pass at 16:00, once run rel9 had met setup after global routing with the header-cache clock change that this run pointed to.
+Its first two passes show what the three stacks cost the router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it, rel8
+     - time, rel8
+     - violations after it, rel7
+     - time, rel7
+   * - 0
+     - 55,420
+     - 35 min
+     - 50,549
+     - 52 min
+   * - 1
+     - 9,095
+     - 35 min
+     - 8,528
+     - 1 h 10 min
+
+The session held about 34 to 39 GB of the machine's 47 GB in these passes, with a global-routing run of three threads beside it.
+
+Not done
+--------
+
+Rel8 was not routed to the end, extracted or signed off, and its hold figure after global routing (1,711 buffers) was not explained.

@@ -1,0 +1,71 @@
+rel9: release 1.1 with the header-cache clock lead shortened
+============================================================
+
+Run rel9 is rel8 with one change in the tree stage: four BUFx2 ahead of each header-cache SRAM clock leaf buffer (``HEADER_SRAM_CLOCK_DELAY=4``, commit 086f05a), which rel8's global routing pointed to (record rel8).
+It runs in a second clone at commit 086f05a, whose ``design.json`` is kept at commit ce14acf's content, as in rel8.
+Synthesis, floorplan and placement are rel8's, taken over with their stamps, since their inputs are the same.
+The tree stage and global routing ran on three threads beside rel8's router, and the route stage on 12.
+
+Tree stage
+----------
+
+The tree is rel8's, with two clock nets split (worst register clock pin 39.7 ps at SS on the estimate), clk_axi 3.7 ps after clk and the port registers within +28.2 ps of the mean.
+The chain moves each header-cache macro's clock about 68 ps later, and the own clock check on the tree database reads the lead against the earliest read register as:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - rel8
+     - rel9
+     - limit
+   * - header cache, 8 macros
+     - 96.9 to 109.2 ps
+     - 25.8 to 40.3 ps
+     - 150 ps
+   * - tunnel table, 4 macros
+     - 23.6 to 28.8 ps
+     - 23.6 to 28.8 ps
+     - 80 ps
+
+The stage's repair met setup with its 20 ps margin (565 cells resized, 30 buffers, against rel8's 820 and 50), and its worst endpoint moved from the header-cache address pins to a subport engine's descriptor register.
+Sign-off's equivalence check on the tree database passed 6 of 6 items.
+The stage took 20 min on three threads (rel8 15 min on 12).
+
+Global routing
+--------------
+
+Global routing ended with no overflow and a wire length of 1,380,056 um (rel8 1,395,068 um)::
+
+    M2             1153096        425922           36.94%             0 /  0 /  0
+    M3             1666480        580842           34.85%             0 /  0 /  0
+    M4             1242469        446560           35.94%             0 /  0 /  0
+    M5             1670256        227345           13.61%             0 /  0 /  0
+    M6             1403779        302066           21.52%             0 /  0 /  0
+    M7             1036112         19151            1.85%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global routing
+     - rel8
+     - rel9
+   * - setup before repair
+     - -136.4 ps, TNS -42.8 ns, 864 endpoints
+     - -30.0 ps, TNS -3.1 ns, 830 endpoints
+   * - setup after repair
+     - -68.0 ps on 34 endpoints (header-cache address pins)
+     - met with the 20 ps margin (693 cells resized, 51 buffers)
+   * - hold repair
+     - 2,258 endpoints, 1,711 buffers
+     - 110 endpoints, 103 buffers (rel7: 93)
+   * - time, threads
+     - 43 min, 12
+     - 38 min, 3
+
+The chain also brought the hold repair back to rel7's size. So rel8's 1,711 hold buffers followed from the same early header-cache clock, but which paths they served was not traced.
+
+Detailed routing
+----------------
+
+The route stage started at 16:01 UTC on 12 threads.
