@@ -63,7 +63,7 @@ Global routing ended with no overflow and a wire length of 1,380,056 um (rel8 1,
      - 43 min, 12
      - 38 min, 3
 
-The chain also brought the hold repair back to rel7's size. So rel8's 1,711 hold buffers followed from the same early header-cache clock, but which paths they served was not traced.
+The hold repair is back to rel7's size. The chain and the thread count are the only differences between the two runs up to here, and which paths rel8's 1,711 hold buffers served was not traced.
 
 Detailed routing
 ----------------
