@@ -211,10 +211,21 @@ Cells are placed standard cells without taps, and the SLVT share is counted the 
      - 
    * - `rel8 <rel8.rst>`_
      - 3179100 (release 1.1)
-     - flow of ce14acf (three rail stacks a strap crossing) in the main clone: global routing with its repair; detailed routing started
+     - flow of ce14acf (three rail stacks a strap crossing) in the main clone: global routing with its repair; router stopped in its third pass (55,420 and 9,095 violations after passes 0 and 1)
      - -68.0 (global routing estimate, 34 header-cache address pins)
      - -0.78
      - +5.0 (global routing estimate)
+     - 0 (global routing)
+     - not routed
+     - 293.8 x 196.0
+     - 
+     - 
+   * - `rel9 <rel9.rst>`_
+     - 3179100 (release 1.1)
+     - flow of 086f05a (header-cache clock chain) from rel8's placement: tree stage, global routing with its repair; detailed routing started
+     - +20.0 margin met (global routing estimate)
+     - 0.00
+     - +5.1 (global routing estimate)
      - 0 (global routing)
      - not routed
      - 293.8 x 196.0

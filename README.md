@@ -13,7 +13,7 @@ The locked limits now give the block 2% of static IR drop per rail, its share of
 Release 1.0 (commit e036fc7, run rel7) was signed off under the earlier 3% limit, and its sign-off reads VDD 2.29% (16.0 mV) and VSS 2.03% (14.2 mV), so it misses the 2% share on both rails.
 `signoff/pending` lists that miss, and the integration notes give the chip the share that rel7 leaves (0.71% on VDD, 0.97% on VSS).
 
-The block is being laid out again from RTL as release 1.1, in run rel8: the flow of commit ce14acf, made stage by stage with `make NUM_CORES=12` from an empty `build/`.
+The block is being laid out again from RTL as release 1.1, first in run rel8 (the flow of commit ce14acf, made stage by stage with `make NUM_CORES=12` from an empty `build/`) and now in run rel9.
 Its RTL carries three changes on release 1.0's:
 
 - SET_DF, the outer DF flag in TUNNEL[t].CONFIG bit 28, and ID 0x53450002 (`doc/interface.rst`), which ECO 1 had patched in.
@@ -22,7 +22,10 @@ Its RTL carries three changes on release 1.0's:
 
 The bench run `test=illegal_profile` fails on the RTL before these repairs and passes on the new RTL.
 The floorplan takes three rail stacks at each crossing of a full-width M9 strap instead of one, to bring the drop within 2% (R7.3).
-Run rel8 has reached the stages given in the results table below, and it is not routed or signed off yet (record `runs/rel8.rst`).
+Run rel8 missed setup after global routing by 68.0 ps at the header-cache address pins, whose macros were clocked about 100 ps ahead of their read registers (record `runs/rel8.rst`).
+The tree stage therefore puts four buffers ahead of each header-cache SRAM clock leaf (commit 086f05a), and run rel9, from rel8's placement, meets setup with its 20 ps margin after global routing (record `runs/rel9.rst`).
+Its tree stage and global routing ran on three threads beside rel8's router, and its other stages on 12.
+Rel9 has reached the stages given in the results table below, and it is not routed or signed off yet.
 
 ECO 1 was first made as a functional ECO on rel7's routed database (record `runs/eco1.rst`), and it was not finished: its router ended clean, but setup at SS missed by 52.6 ps after the final stage's swaps, and its nets rerouted (3,441) exceed the goal of 1,500 set from the listed change (pending list).
 Its patches, scripts and sign-off configuration (`eco/`, `signoff/sundew_enc_eco1.toml`) stay in the tree, outside the build and CI, and run at commit 7dabb14 (`make eco-route` there).
@@ -45,25 +48,25 @@ The locked size setting `cells = 98000`, twice the estimate, is met with the che
 ## Results
 
 The release 1.0 figures are from run rel7 (flow inputs of commit c95a8f6) and its sign-off at commit 4048791 (`--record`).
-The release 1.1 figures are from run rel8 (flow inputs of commit ce14acf) as far as it has run, and are stage estimates where the column says so.
+The release 1.1 figures are from run rel9 (flow inputs of commit 086f05a, placement of rel8) as far as it has run, and are stage estimates where the column says so.
 
-| target | specification | release 1.0 (rel7) | release 1.1 (rel8) so far | source |
+| target | specification | release 1.0 (rel7) | release 1.1 (rel9) so far | source |
 |---|---|---|---|---|
 | function | as specified | bench 10 of 10 runs | bench 12 of 12 runs (`test=set_df`, `test=illegal_profile` added) | sign-off bench |
 | latency, start beat in to first beat out | at most 12 cycles | 9 cycles | 9 cycles | bench `test=latency` (fails over 12), FIGURE line |
 | output throughput | one 64-byte beat a cycle | 100% at SKID_DEPTH 5 (94% at 4) | 100% | bench `test=workload` (fails below 100) |
 | function of the final netlist | as the RTL | equiv 6/6, rtl 7/7, gatesim 20/20 | not run | sign-off |
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | +6.9 ps setup on 101,462 endpoints | -68.0 ps on 34 header-cache address pins after global routing's repair (estimate) | sign-off slack; flow log |
-| hold, FF, 10 ps | met | +3.4 ps (+10.3 ps at SS) | met with the flow's 5 ps margin after global routing (estimate, 1,711 hold buffers) | sign-off slack; flow log |
-| routing | clean | router 0 violations (3 h 20 min, 35.6 GB on 12 threads); sign-off routing 6/6 | global routing without overflow; detailed routing running | rel7 and rel8 records, sign-off routing |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | +6.9 ps setup on 101,462 endpoints | met with the flow's 20 ps margin after global routing's repair (estimate) | sign-off slack; flow log |
+| hold, FF, 10 ps | met | +3.4 ps (+10.3 ps at SS) | met with the flow's 5 ps margin after global routing (estimate, 103 hold buffers) | sign-off slack; flow log |
+| routing | clean | router 0 violations (3 h 20 min, 35.6 GB on 12 threads); sign-off routing 6/6 | global routing without overflow; detailed routing running (rel8's router: 55,420 and 9,095 violations after passes 0 and 1) | rel7, rel8 and rel9 records, sign-off routing |
 | DRC | clean | passes (126 of 630 windows; 258 rules) | not run | sign-off drc |
 | LVS | clean | passes 7/7 | not run | sign-off lvs |
-| static IR drop | at most 2% per rail in the block (3% with the chip) | VDD 2.29% (16.0 mV), VSS 2.03% (14.2 mV) at 49.8 mW: over 2% | sign-off not run; own analysis on the tree stage 1.59% VDD and 1.66% VSS, against 2.51% and 2.36% with release 1.0's grid on the same placement | sign-off ir; record ir-three-stacks |
+| static IR drop | at most 2% per rail in the block (3% with the chip) | VDD 2.29% (16.0 mV), VSS 2.03% (14.2 mV) at 49.8 mW: over 2% | sign-off not run; own analysis on rel8's tree stage 1.59% VDD and 1.66% VSS, against 2.51% and 2.36% with release 1.0's grid on the same placement | sign-off ir; record ir-three-stacks |
 | slew, capacitance | 320 ps | 0 pins over; worst 309.5 ps at SS | not run | sign-off electrical |
 | register clock pin slew | at most 60 ps at TT | 40.2 ps, 0 of 24,307 pins over | not run | sign-off clocks |
 | clk port skew | at most 50 ps | 22.1 ps at SS, 16.8 ps at TT, 14.9 ps at FF | not run | sign-off clocks |
 | clk_axi against clk | within 20 ps | +8.9 ps | +18.3 ps after global routing (estimate) | own clock check |
-| SRAM clock lead | at most 150 ps (header cache), 80 ps (tunnel table) | 84.0 to 116.5 ps, 9.5 to 16.1 ps | 96.9 to 109.2 ps, 23.6 to 28.8 ps after global routing (estimate) | own clock check |
+| SRAM clock lead | at most 150 ps (header cache), 80 ps (tunnel table) | 84.0 to 116.5 ps, 9.5 to 16.1 ps | 25.8 to 40.3 ps, 23.6 to 28.8 ps after global routing (estimate) | own clock check |
 | power | | 49.8 mW at the bench's workload (TT) | not run | sign-off power |
 | outline | die at most 59,720 um2 | 298.08 x 200.34 um, 59,717 um2 | same outline | sign-off record |
 | M7 reservation, SLVT, utilisation, scan shift, four-state reset | own checks | M7 bands 6 of 6; SLVT 1.6%; cell count +9.3% and area +9.5% from the floorplan's netlist; chains 1,614/1,615 and 90, 16 of 16 shift; 19 of 19 | not run | own checks in `make signoff` |
