@@ -69,3 +69,18 @@ Detailed routing
 ----------------
 
 The route stage started at 16:01 UTC on 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time
+   * - 0
+     - 55,832
+     - 36 min
+   * - 1
+     - 8,484
+     - 31 min
+
+The session held 33 to 34 GB of the machine's 47 GB in these passes.
