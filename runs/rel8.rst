@@ -86,7 +86,7 @@ Its first two passes show what the three stacks cost the router:
      - time, rel7
    * - 0
      - 55,420
-     - 35 min
+     - 29 min
      - 50,549
      - 52 min
    * - 1
@@ -95,7 +95,7 @@ Its first two passes show what the three stacks cost the router:
      - 8,528
      - 1 h 10 min
 
-The session held about 34 to 39 GB of the machine's 47 GB in these passes, with a global-routing run of three threads beside it.
+The router's peak was 36.4 GB after pass 1, with a global-routing run of three threads beside it.
 
 Not done
 --------

@@ -78,9 +78,9 @@ The route stage started at 16:01 UTC on 12 threads.
      - time
    * - 0
      - 55,832
-     - 36 min
+     - 29 min
    * - 1
      - 8,484
      - 31 min
 
-The session held 33 to 34 GB of the machine's 47 GB in these passes.
+Pin access took 5 min before them, and the router's peak was 36.6 GB after pass 1.
