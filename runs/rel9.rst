@@ -82,5 +82,16 @@ The route stage started at 16:01 UTC on 12 threads.
    * - 1
      - 8,484
      - 31 min
+   * - 2
+     - 6,467
+     - 25 min
+   * - 3
+     - 265
+     - 13 min
+   * - 4, 5
+     - 6, 0
+     - 2 min
 
-Pin access took 5 min before them, and the router's peak was 36.6 GB after pass 1.
+The router ended with no violation after 1 h 40 min, against rel7's 3 h 20 min over eight passes, with a peak of 36.6 GB (rel7 35.6 GB).
+Pin access took 5 min before the passes.
+So the two extra stacks under each strap did not slow the router.

@@ -58,7 +58,7 @@ The release 1.1 figures are from run rel9 (flow inputs of commit 086f05a, placem
 | function of the final netlist | as the RTL | equiv 6/6, rtl 7/7, gatesim 20/20 | not run | sign-off |
 | core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | +6.9 ps setup on 101,462 endpoints | met with the flow's 20 ps margin after global routing's repair (estimate) | sign-off slack; flow log |
 | hold, FF, 10 ps | met | +3.4 ps (+10.3 ps at SS) | met with the flow's 5 ps margin after global routing (estimate, 103 hold buffers) | sign-off slack; flow log |
-| routing | clean | router 0 violations (3 h 20 min, 35.6 GB on 12 threads); sign-off routing 6/6 | global routing without overflow; detailed routing running (rel8's router: 55,420 and 9,095 violations after passes 0 and 1) | rel7, rel8 and rel9 records, sign-off routing |
+| routing | clean | router 0 violations (3 h 20 min, 35.6 GB on 12 threads); sign-off routing 6/6 | router 0 violations after six passes (1 h 40 min, 36.6 GB on 12 threads); the route stage's ECO and sign-off routing not yet run | rel7 and rel9 records, sign-off routing |
 | DRC | clean | passes (126 of 630 windows; 258 rules) | not run | sign-off drc |
 | LVS | clean | passes 7/7 | not run | sign-off lvs |
 | static IR drop | at most 2% per rail in the block (3% with the chip) | VDD 2.29% (16.0 mV), VSS 2.03% (14.2 mV) at 49.8 mW: over 2% | sign-off not run; own analysis on rel8's tree stage 1.59% VDD and 1.66% VSS, against 2.51% and 2.36% with release 1.0's grid on the same placement | sign-off ir; record ir-three-stacks |
