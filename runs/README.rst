@@ -222,10 +222,10 @@ Cells are placed standard cells without taps, and the SLVT share is counted the 
      - 
    * - `rel9 <rel9.rst>`_
      - 3179100 (release 1.1)
-     - flow of 086f05a (header-cache clock chain) from rel8's placement: tree stage, global routing with its repair; detailed routing started
-     - +20.0 margin met (global routing estimate)
-     - 0.00
-     - +5.1 (global routing estimate)
+     - flow of 086f05a (header-cache clock chain) from rel8's placement: tree stage, global routing with its repair, router 0 violations after six passes (1 h 40 min); route-stage ECO running
+     - -9.9 (extracted, before the route-stage ECO)
+     - 
+     - -3.3 (extracted, before the route-stage ECO)
      - 0 (global routing)
      - not routed
      - 293.8 x 196.0

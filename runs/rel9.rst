@@ -94,4 +94,23 @@ The route stage started at 16:01 UTC on 12 threads.
 
 The router ended with no violation after 1 h 40 min, against rel7's 3 h 20 min over eight passes, with a peak of 36.6 GB (rel7 35.6 GB).
 Pin access took 5 min before the passes.
-So the two extra stacks under each strap did not slow the router.
+The two extra stacks under each strap therefore cost the router no time that shows.
+
+Timing on the router's wires
+----------------------------
+
+The route stage's ECO extracted the router's database in a session of its own and timed it in both modes, before any change::
+
+    Before the ECO: clk_axi +28.9 ps from clk at the slow corner
+    worst slack max -9.9
+    worst slack min -3.3
+
+Rel7 read -34.0 ps of setup, -13.0 ps of hold and +46.3 ps for clk_axi at the same point.
+The ECO then shortened the clk_axi chain to 17 buffers (+7.5 ps on estimated wires), resized three ``mac_data`` port buffers over the 320 ps slew limit (333.4 ps at most), and repaired 242 setup endpoints against its 25 ps margin (5 buffers, 34 cells resized, 28 of them threshold swaps) and 51 hold endpoints (39 buffers).
+It removed the wires of 2,357 nets for its own router call, which was running at this record's commit.
+
+Not done yet
+------------
+
+The ECO's router, its extracted timing, the final stage, the views, the own checks and sign-off have not run on rel9.
+

@@ -56,8 +56,8 @@ The release 1.1 figures are from run rel9 (flow inputs of commit 086f05a, placem
 | latency, start beat in to first beat out | at most 12 cycles | 9 cycles | 9 cycles | bench `test=latency` (fails over 12), FIGURE line |
 | output throughput | one 64-byte beat a cycle | 100% at SKID_DEPTH 5 (94% at 4) | 100% | bench `test=workload` (fails below 100) |
 | function of the final netlist | as the RTL | equiv 6/6, rtl 7/7, gatesim 20/20 | not run | sign-off |
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | +6.9 ps setup on 101,462 endpoints | met with the flow's 20 ps margin after global routing's repair (estimate) | sign-off slack; flow log |
-| hold, FF, 10 ps | met | +3.4 ps (+10.3 ps at SS) | met with the flow's 5 ps margin after global routing (estimate, 103 hold buffers) | sign-off slack; flow log |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | +6.9 ps setup on 101,462 endpoints | -9.9 ps on the router's extracted wires before the route stage's ECO (rel7: -34.0 ps there) | sign-off slack; route-stage log |
+| hold, FF, 10 ps | met | +3.4 ps (+10.3 ps at SS) | -3.3 ps on the router's extracted wires before the route stage's ECO (rel7: -13.0 ps) | sign-off slack; route-stage log |
 | routing | clean | router 0 violations (3 h 20 min, 35.6 GB on 12 threads); sign-off routing 6/6 | router 0 violations after six passes (1 h 40 min, 36.6 GB on 12 threads); the route stage's ECO and sign-off routing not yet run | rel7 and rel9 records, sign-off routing |
 | DRC | clean | passes (126 of 630 windows; 258 rules) | not run | sign-off drc |
 | LVS | clean | passes 7/7 | not run | sign-off lvs |
@@ -65,7 +65,7 @@ The release 1.1 figures are from run rel9 (flow inputs of commit 086f05a, placem
 | slew, capacitance | 320 ps | 0 pins over; worst 309.5 ps at SS | not run | sign-off electrical |
 | register clock pin slew | at most 60 ps at TT | 40.2 ps, 0 of 24,307 pins over | not run | sign-off clocks |
 | clk port skew | at most 50 ps | 22.1 ps at SS, 16.8 ps at TT, 14.9 ps at FF | not run | sign-off clocks |
-| clk_axi against clk | within 20 ps | +8.9 ps | +18.3 ps after global routing (estimate) | own clock check |
+| clk_axi against clk | within 20 ps | +8.9 ps | +28.9 ps on the router's extracted wires, before the ECO shortens its chain (rel7: +46.3 ps there, +8.9 ps after) | own clock check; route-stage log |
 | SRAM clock lead | at most 150 ps (header cache), 80 ps (tunnel table) | 84.0 to 116.5 ps, 9.5 to 16.1 ps | 25.8 to 40.3 ps, 23.6 to 28.8 ps after global routing (estimate) | own clock check |
 | power | | 49.8 mW at the bench's workload (TT) | not run | sign-off power |
 | outline | die at most 59,720 um2 | 298.08 x 200.34 um, 59,717 um2 | same outline | sign-off record |
