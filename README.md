@@ -100,7 +100,7 @@ It also uses Yosys (with `read_slang`), OpenROAD-flow-scripts in `$FLOW_HOME`, V
 
 ## Running
 
-- Tests (what CI runs): `bash .ci/run` (9 steps, the same as at commit 2b74019, where they took 1,288 s, about 21.5 min, on an idle machine; the last CI run, stop 21, passed in 1,402 s with ECO 1's front checks as a tenth)
+- Tests (what CI runs): `bash .ci/run` (9 steps, the same as at commit 2b74019, where they took 1,288 s, about 21.5 min, on an idle machine; with ECO 1's front checks as a tenth step, the last CI run before this change passed in 1,402 s)
 - Front-end sign-off: `signoff run signoff/sundew_enc.toml --only lock,design,bench`
 - Flow: `make NUM_CORES=12` (synthesis to GDS), or a stage target (`synth`, `floorplan`, `place`, `cts`, `equiv-cts`, `grt`, `route`, `final`); `build/` should be a link to a cache folder. In rel7 the stages before routing took about 1 h, global routing 25 min, the router 3 h 20 min at 35.6 GB peak, the route stage's ECO with its second router about 2 h 40 min and the final stage about 25 min.
 - Whole sign-off and the own checks: `make NUM_CORES=12 signoff` (views, `signoff run signoff/sundew_enc.toml`, then `make own-checks`; about 1 h 40 min on rel7); hand-off views alone: `make views`, read back by `make check-views`; the release bars: `signoff run signoff/sundew_enc.toml --release`, after a run with `--record`
