@@ -25,7 +25,7 @@ The floorplan takes three rail stacks at each crossing of a full-width M9 strap 
 Run rel8 missed setup after global routing by 68.0 ps at the header-cache address pins, whose macros were clocked about 100 ps ahead of their read registers (record `runs/rel8.rst`).
 The tree stage therefore puts four buffers ahead of each header-cache SRAM clock leaf (commit 086f05a), and run rel9, from rel8's placement, meets setup with its 20 ps margin after global routing (record `runs/rel9.rst`).
 Its tree stage and global routing ran on three threads beside rel8's router, and its other stages on 12.
-Rel9 has reached the stages given in the results table below, and it is not routed or signed off yet.
+Rel9's router ended with no violation. The route stage's ECO, the final stage, the views and sign-off have not yet finished on it, so release 1.1 is not signed off, and the results table gives rel9's figures as far as it has run.
 
 ECO 1 was first made as a functional ECO on rel7's routed database (record `runs/eco1.rst`), and it was not finished: its router ended clean, but setup at SS missed by 52.6 ps after the final stage's swaps, and its nets rerouted (3,441) exceed the goal of 1,500 set from the listed change (pending list).
 Its patches, scripts and sign-off configuration (`eco/`, `signoff/sundew_enc_eco1.toml`) stay in the tree, outside the build and CI, and run at commit 7dabb14 (`make eco-route` there).
