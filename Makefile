@@ -27,7 +27,7 @@ FLOORPLAN_TCL = flow/floorplan.tcl flow/fastroute.tcl flow/footprint.tcl flow/ma
   flow/m7_reserve.tcl flow/scan_swap.tcl flow/channels.tcl flow/pdn.tcl flow/post_pdn.tcl flow/rail_stacks.tcl flow/m8_mesh.tcl flow/check_supply.tcl
 PLACE_TCL = flow/post_global_place.tcl flow/scan_stitch.tcl flow/check_constraints.tcl flow/post_place.tcl flow/check_supply.tcl flow/report_place.tcl
 
-.PHONY: all setup synth floorplan place cts equiv-cts grt route route-resume final signoff own-checks check check-macros check-floorplan slvt power-sources image clean
+.PHONY: all setup synth floorplan place cts equiv-cts grt route final signoff own-checks check check-macros check-floorplan slvt power-sources image clean
 
 all: final
 
@@ -90,21 +90,10 @@ grt: cts equiv-cts
 	@scripts/stage grt $(STAMPS)/cts flow/config.mk flow/fastroute.tcl flow/pre_global_route.tcl $(SDC) -- \
 	  $(ORFS) $(LATE_REPAIR) do-5_1_grt
 
-ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk flow/pre_detail_route.tcl flow/post_detail_route.tcl \
-  flow/eco.tcl flow/extract.tcl $(SDC)
-ROUTE_ORFS = $(ORFS) $(LATE_REPAIR) $(ECO_SETTINGS)
-ROUTE_FILL = do-5_3_fillcell do-5_route do-5_route.sdc
-
 route: grt
-	@scripts/stage route $(ROUTE_INPUTS) -- $(ROUTE_ORFS) do-5_2_route $(ROUTE_FILL)
-
-# A route stage stopped after its router pass (a session's end) is finished from the router's saved
-# database, 5_2_route_router.odb, by the ECO and fill in a fresh session (flow/route_resume.tcl).
-# The stage's key and command are the route target's own, so its stamp then stands for it.
-route-resume: grt
-	@STAGE_RESUME_FROM=$(RESULTS)/5_2_route_router.odb \
-	  STAGE_RESUME='$(ROUTE_ORFS) run RUN_SCRIPT=flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume && $(ROUTE_ORFS) $(ROUTE_FILL)' \
-	  scripts/stage route $(ROUTE_INPUTS) -- $(ROUTE_ORFS) do-5_2_route $(ROUTE_FILL)
+	@scripts/stage route $(STAMPS)/grt flow/config.mk flow/pre_detail_route.tcl flow/post_detail_route.tcl \
+	  flow/eco.tcl flow/extract.tcl $(SDC) -- \
+	  $(ORFS) $(LATE_REPAIR) $(ECO_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final stage, with the routing-free timing ECO (flow/final_eco.tcl: threshold swaps in place, timed
 # on extracted wires) before the final database is written. Its margins go on the command line.
