@@ -5,8 +5,10 @@
 # picture: in run route-e the ECO's router, started that way, went over every net of the block
 # again on top of the old wires and held 1,846,750 violations and 44.7 GB at half of its first
 # pass, and was stopped. That session had extracted the database before routing, which rewrites
-# every wire (see below), so the fresh session's figure may come from that and not from the
-# session itself; this has not been tried again.
+# every wire (see below), so the fresh session's figure might have come from that. In run rel9 a
+# fresh session that read the router's written database, unextracted, and ran this script went the
+# same way: its router call took every net's guides again (1,258,055), and held 34 GB at a fifth of
+# its first pass, against 19 GB in the route stage's own session, and was stopped.
 
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]

@@ -109,6 +109,17 @@ Rel7 read -34.0 ps of setup, -13.0 ps of hold and +46.3 ps for clk_axi at the sa
 The ECO then shortened the clk_axi chain to 17 buffers (+7.5 ps on estimated wires), resized three ``mac_data`` port buffers over the 320 ps slew limit (333.4 ps at most), and repaired 242 setup endpoints against its 25 ps margin (5 buffers, 34 cells resized, 28 of them threshold swaps) and 51 hold endpoints (39 buffers).
 It removed the wires of 2,357 nets for its own router call, which was running at this record's commit.
 
+The session ended during that router call, which ended the stage without a stamp.
+
+A resume from the router's database, tried and stopped
+------------------------------------------------------
+
+The next session kept the clone and tried to finish the route stage from ``5_2_route_router.odb``, which the stage writes after its router's last pass, by running the ECO script in a fresh session that read that database (commit 3341bba, reverted in the next commit).
+The ECO repeated itself exactly: the same figures before it (+28.9 ps, -9.9 ps, -3.3 ps), the same 17-buffer clk_axi chain, 242 setup and 51 hold endpoints, and wires removed from 2,357 nets.
+Its router call, however, took every net's guides again (1,258,055, against 1,228,765 in the stage's first call) and rebuilt the track assignment of the whole block.
+At a fifth of its first pass it held 34.4 GB after 5 min 56 s, against 19.5 GB after 3 min 34 s in the stage's own first pass, on a 47 GB machine, and it was stopped.
+This is what run route-e showed (flow/eco.tcl), now without the in-session extraction that was first suspected, so the ECO stays in the route stage's own session, and the route stage was run again in full from the global-routing stamp at 18:55 UTC.
+
 Not done yet
 ------------
 
