@@ -7,8 +7,8 @@
 # pass, and was stopped. That session had extracted the database before routing, which rewrites
 # every wire (see below), so the fresh session's figure might have come from that. In run rel9 a
 # fresh session that read the router's written database, unextracted, and ran this script went the
-# same way: its router call took every net's guides again (1,258,055), and held 34 GB at a fifth of
-# its first pass, against 19 GB in the route stage's own session, and was stopped.
+# same way in memory: its router call held 34 GB at a fifth of its first pass, against 19 GB in the
+# route stage's first call at that point, and was stopped before the machine's 47 GB ran out.
 
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]

@@ -116,9 +116,10 @@ A resume from the router's database, tried and stopped
 
 The next session kept the clone and tried to finish the route stage from ``5_2_route_router.odb``, which the stage writes after its router's last pass, by running the ECO script in a fresh session that read that database (commit 3341bba, reverted in the next commit).
 The ECO repeated itself exactly: the same figures before it (+28.9 ps, -9.9 ps, -3.3 ps), the same 17-buffer clk_axi chain, 242 setup and 51 hold endpoints, and wires removed from 2,357 nets.
-Its router call, however, took every net's guides again (1,258,055, against 1,228,765 in the stage's first call) and rebuilt the track assignment of the whole block.
-At a fifth of its first pass it held 34.4 GB after 5 min 56 s, against 19.5 GB after 3 min 34 s in the stage's own first pass, on a 47 GB machine, and it was stopped.
-This is what run route-e showed (flow/eco.tcl), now without the in-session extraction that was first suspected, so the ECO stays in the route stage's own session, and the route stage was run again in full from the global-routing stamp at 18:55 UTC.
+Its router call read every net's guides (1,258,055, against 1,228,765 in the stage's first call) and assigned tracks for the whole block, as the stage's own ECO call does too (README, known weaknesses).
+At a fifth of its first pass it reported 0 violations, as the stage's first call did there, but held 34.4 GB after 5 min 56 s, against 19.5 GB after 3 min 34 s in that first call, and it still grew.
+Run route-e, the earlier fresh-session try (flow/eco.tcl), had reached 44.7 GB at half of its first pass, and this machine has 47 GB, so the call was stopped there; whether it would have ended clean is not known.
+The ECO therefore stays in the route stage's own session, and the route stage was run again in full from the global-routing stamp at 18:55 UTC.
 
 Not done yet
 ------------
