@@ -121,6 +121,33 @@ At a fifth of its first pass it reported 0 violations, as the stage's first call
 Run route-e, the earlier fresh-session try (flow/eco.tcl), had reached 44.7 GB at half of its first pass, and this machine has 47 GB, so the call was stopped there; whether it would have ended clean is not known.
 The ECO therefore stays in the route stage's own session, and the route stage was run again in full from the global-routing stamp at 18:55 UTC.
 
+Route stage, second run
+-----------------------
+
+The route stage ran again in full from 18:55 UTC on 12 threads, with the same inputs.
+Its router repeated the first run exactly (55,832, 8,484, 6,467, 265, 6 and 0 violations after its six passes, 1 h 40 min), and so did the ECO up to its router call: the same figures before it, the same chain, the same repairs, and wires removed from the same 2,357 nets.
+The ECO's router call took 51 min in the same session, with 9,166, 586, 323, 24 and 0 violations after its five passes, and the session peaked at 42.3 GB (a 16 GB swap file was added beside the 47 GB of memory while it ran, and was not touched).
+The ECO took 1 h 9 min in all, and the route stage 2 h 57 min.
+On the extracted wires after it, the ECO's summary reads::
+
+    ECO after detailed routing (extracted), 0 router violations
+      clk_axi from clk at the slow corner: +28.9 ps before, +10.4 ps after, chain of 18 buffers now 17
+      cells: 102 added, 1 removed, 38 resized (27 of them threshold-voltage swaps in place), 0 moved, 570 reconnected; 6 port buffers; 2357 nets routed again, 351 more by the global router
+      slow setup: worst -9.9 ps, total -0.02 ns before; worst 18.6 ps, total 0.00 ns after
+      slow hold: worst 7.7 ps, total 0.00 ns before; worst 12.9 ps, total 0.00 ns after
+      fast setup: worst 221.2 ps, total 0.00 ns before; worst 221.1 ps, total 0.00 ns after
+      fast hold: worst -3.3 ps, total -0.03 ns before; worst -0.1 ps, total -0.00 ns after
+      setup endpoints failing: 5 before, 0 after
+      hold endpoints failing: 15 before, 1 after
+      slew pins failing: 108 before, 0 after
+      capacitance pins failing: 0 before, 0 after
+
+These are the flow's own figures, with the flow's SDC and its margins, not sign-off's.
+Routing took the worst setup endpoint from the ECO's 25 ps margin to +18.6 ps, 6.4 ps lower, against 37.3 ps in rel7.
+clk_axi ends +10.4 ps from clk, within the own clock check's 20 ps, and the stage warns at the ECO's own 10 ps.
+One fast-corner hold endpoint reads -0.1 ps; the final stage's ECO follows.
+Total wire length after routing: 1,164,329 um (rel7 1,172,460 um at sign-off).
+
 Not done yet
 ------------
 
