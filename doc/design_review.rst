@@ -227,7 +227,7 @@ These rows were checked where possible on the database of run route-d.
      - medium
      - A rail stack is seven single cuts (80.7 ohm), and 1,346 of route-d's 2,230 rail segments hang on one stack.
      - The kit states no via current limit, so the worst rail stack's 59.0 uA is recorded and not judged.
-       Sign-off IR on rel7 reads VSS 2.03% and VDD 2.29%.
+       Sign-off IR on rel7 reads VSS 2.03% and VDD 2.29%; on rel9, with three stacks at each strap crossing, VSS 1.40% and VDD 1.92%.
      - records ``ir-cuts``, ``ir-edge``, ``rel7``
      - open
    * - R5.5
@@ -610,8 +610,8 @@ Each RTL fix has a bench run that fails on the RTL before it and passes after it
      - medium
      - The requirements share the 3% static drop between the levels, because their drops add, and the block's 2% share had been dropped from the plan. Run rel7 reads 2.29% on VDD and 2.03% on VSS, and the chip metal between a bump and a feed point comes on top.
      - The 2% share is restored in the limits, the plan and the integration notes. A full-width M9 strap takes three rail stacks at each crossing instead of one, since the stack's 80 ohm was the largest share at the worst pins.
-     - sign-off ir on the new layout (not yet run), own IR analysis in the run record
-     - open
+     - sign-off ir on rel9: VDD 1.92%, VSS 1.40% (record rel9)
+     - fixed
    * - R7.4
      - medium
      - The ECO's nets-rerouted goal was raised from 1,500 to 3,600 while the router call that would break it ran, so a target was relaxed after the fact.

@@ -186,9 +186,11 @@ A chip whose bump map is coarser than 50 um per rail over the block must check t
 The IR analysis charges 2.0 mW for each 256x128 macro and 0.8 mW for each 128x64, 19.2 mW in all, and the cells' power from the sign-off workload.
 
 On run route-i, before the edge straps, sign-off's static analysis at the bench's workload (49.9 mW) read 2.96% on VDD and 3.52% on VSS, both at the die's west edge, where the rails ran to their first strap with a stack at one end only.
-The floorplan now has a narrow strap of each net at the west edge and a VDD strap at the east edge. On run rel7, placed and routed with them, sign-off's static analysis at the bench's workload (49.8 mW) reads 2.03% (14.2 mV) on VSS and 2.29% (16.0 mV) on VDD, over the block's 2% on both rails.
+The floorplan then got a narrow strap of each net at the west edge and a VDD strap at the east edge. On run rel7, placed and routed with them, sign-off's static analysis at the bench's workload (49.8 mW) reads 2.03% (14.2 mV) on VSS and 2.29% (16.0 mV) on VDD, over the block's 2% on both rails.
+Release 1.1 (run rel9) has three rail stacks at each crossing of a full-width M9 strap instead of one, and sign-off's static analysis at the bench's workload (50.0 mW) reads 1.92% (13.5 mV) on VDD and 1.40% (9.8 mV) on VSS, within the block's 2% on both rails.
 These figures hold for the bump sites above, and a coarser chip bump map raises them.
-Until a layout of the block meets its 2%, the chip must hold its own path to the share that the block leaves: 0.71% (5.0 mV) on VDD and 0.97% (6.8 mV) on VSS for release 1.0 (run rel7).
+The chip's own path from its bumps to these feed points keeps the plan's 1% share; of the 3%, release 1.1 leaves it 1.08% (7.6 mV) on VDD and 1.60% (11.2 mV) on VSS.
+Release 1.0 (run rel7) read 2.29% on VDD and 2.03% on VSS and leaves the chip only 0.71% (5.0 mV) and 0.97% (6.8 mV).
 
 Scan
 ----

@@ -883,6 +883,7 @@ On the same routed database our own analysis puts the worst VSS pin of route-i f
 Run rel7 was placed and routed with these straps, and sign-off's IR check on it reads 2.03% (14.2 mV) on VSS and 2.29% (16.0 mV) on VDD at the bench's 49.8 mW (record rel7), over the block's 2% on both rails.
 The largest share at the worst pins was the single-cut stack at the strap, about 80 ohm, which carried up to eight times the 10 uA of the budget above (records ir-stacks and ir-edge).
 A full-width strap therefore now takes three stacks at each crossing of a rail of its net, 0.5 um apart, which divides that share by three for two more M3, M5 and M7 tracks under each strap.
+Sign-off's IR check on run rel9, with the three stacks, reads 1.92% (13.5 mV) on VDD and 1.40% (9.8 mV) on VSS at the bench's 50.0 mW (record rel9), within the block's 2%.
 
 Scan
 ----

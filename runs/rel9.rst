@@ -148,6 +148,47 @@ clk_axi ends +10.4 ps from clk, within the own clock check's 20 ps, and the stag
 One fast-corner hold endpoint reads -0.1 ps; the final stage's ECO follows.
 Total wire length after routing: 1,164,329 um (rel7 1,172,460 um at sign-off).
 
+Final stage
+-----------
+
+The final stage (15 min on 12 threads) ran its threshold-swap ECO on extracted wires, with the flow's margins of 5 ps for setup and 2 ps for hold::
+
+    Final ECO, before (extracted wires; margins: setup 5 ps, hold 2 ps)
+      slow setup: worst 18.6 ps, total 0.00 ns
+      slow hold: worst 12.9 ps, total 0.00 ns
+      fast setup: worst 221.4 ps, total 0.00 ns
+      fast hold: worst -0.1 ps, total -0.00 ns
+    Final ECO, after: 2 cells on another threshold (2 swaps kept, 0 for setup, 2 for hold, 0 for slew, of 2 tried); SLVT 1.9% of the cells
+      slow setup: worst 17.8 ps, total 0.00 ns
+      slow hold: worst 12.9 ps, total 0.00 ns
+      fast setup: worst 221.4 ps, total 0.00 ns
+      fast hold: worst 2.9 ps, total 0.00 ns
+
+Layout picture of the final database (``make image IMAGE_STAGE=6_final``): ``runs/rel9_final.png``.
+
+Own checks
+----------
+
+``make own-checks`` in the clone on the final database passed every check (log of 22:28 UTC):
+
+- Clock check, 18 of 18: clk_axi +10.4 ps from clk (at most 20); clk's 24,262 register clock pins at a mean insertion of 438.8 ps and a spread of 93.1 ps at SS; the header-cache macros 36.7 to 58.7 ps ahead of their earliest read registers (at most 150) and the tunnel-table macros 15.8 to 24.6 ps (at most 80).
+- M7 reservation, 6 of 6: 25 bands, no signal or supply shape or via in them; 116,291 of 116,295 signal and clock nets carry routed wires.
+- Utilisation, 3 of 3: 106,963 cells (16,324 um2) at the floorplan to 116,794 (17,889 um2), +9.2% and +9.6%.
+- SLVT, 2 of 2: 2,201 of 116,794 cells, 1.9% (at most 25).
+- Scan shift: 24,352 scan flops on 16 chains (15 of 1,617 or 1,618 on clk, one of 90 on clk_axi), 16 of 16 shift.
+- Four-state reset, 19 of 19.
+
+Hand-off views
+--------------
+
+``make views`` built the views from the final database, each Liberty model in a session with only its corner's libraries, and ``make check-views`` read them back: abstract 24 passed, Liberty SS, TT and FF 18 passed each, none failed.
+Mean clock arrival in the view sessions: clk 385.9, 289.3 and 234.1 ps, clk_axi 441.8, 319.9 and 249.0 ps at SS, TT and FF (rel7: 393.4/448.2, 294.9/324.2, 238.5/252.1).
+
+The view sessions time the block with the port drivers dropped and the clocks' source latency at 0, as the models are written, and there the worst hold slack reads -9.75 ps at SS, -8.10 ps at TT and -8.37 ps at FF.
+Traced at FF in a session set up the same way, the worst are clk-to-clk_axi paths from ``u_control/u_csr/core_data`` to ``u_control/u_axi_slave/axil_rdata`` (-8.4 ps, with the SDC's 30 ps inter-clock uncertainty) and ``tm_data`` inputs into the input register (-6.1 ps at the least input delay).
+With the clock ports driven as the SDC drives them, sign-off's slack check judges hold (below).
+The figures suggest that the block's own hold on those paths depends on the drive of its two clock ports, and how rel7's view sessions read them was not recorded.
+
 Not done yet
 ------------
 
