@@ -215,6 +215,7 @@ These rows were checked where possible on the database of run route-d.
      - The lead was not set from both slacks.
        In rel7 it is 84.0 to 116.5 ps and setup into ``addr_in`` is +28.7 ps (``doc/rebanking.rst``, Sign-off slack of the header read).
        On rel8 the address side missed by 68 ps with 141 ps left on the read side, so four buffers ahead of each header-cache leaf buffer now take about 68 ps of the lead back (``HEADER_SRAM_CLOCK_DELAY``, record rel8).
+       On rel9 the lead is 36.7 to 58.7 ps and sign-off's worst setup endpoint, +17.8 ps, is still a header-cache address pin; the chain is fixed, not set from both slacks in each run.
      - own clock check, sign-off slack
      - open
    * - R5.3

@@ -189,8 +189,42 @@ Traced at FF in a session set up the same way, the worst are clk-to-clk_axi path
 With the clock ports driven as the SDC drives them, sign-off's slack check judges hold (below).
 The figures suggest that the block's own hold on those paths depends on the drive of its two clock ports, and how rel7's view sessions read them was not recorded.
 
-Not done yet
-------------
+Sign-off
+--------
 
-The ECO's router, its extracted timing, the final stage, the views, the own checks and sign-off have not run on rel9.
+A first whole run in a clone of commit aa4a4db (no ``../shared`` there, so its lock check read N/A) passed every check it reached, and its ir check failed only because the pending row ``sundew_enc:ir`` no longer had a miss under it (VDD 1.92%, VSS 1.40%).
+It was stopped after its routing check, the row was removed (commit cec61e8), and the whole run was made again in the main clone at that commit, with ``build`` linked to rel9's build folder::
+
+    signoff run signoff/sundew_enc.toml -j 14 --record
+
+It took 46 min and ended ``SIGNOFF PASS sundew_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``.
+Excerpts of its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack, setup SS
+     - +17.8 ps, ``g_queue[1].u_skid_queue/head_slot[2]`` to ``u_header_cache/g_bank[0].g_column[2].u_sram/u_macro/addr_in[5]``
+   * - slack, hold FF / TT / SS
+     - +2.9 ps (``u_header_build/header[278]`` to a scan input of ``u_header_cache/rd_data[316]``), +9.2 ps, +12.9 ps
+   * - ir
+     - VDD 1.923% (13.5 mV) at a header-cache clock delay buffer, VSS 1.404% (9.83 mV) at an output buffer, at most 2
+   * - power
+     - 49.97 mW on ``test=workload`` at TT
+   * - clocks
+     - register clock pin slew 44.3 ps at TT (at most 60); clk port skew 33.4 / 25.0 / 20.5 ps at SS / TT / FF (at most 50)
+   * - electrical
+     - 0 pins over; worst slew 312.8 ps (FF) and 311.5 ps (``mac_data[497]``, SS), at most 320
+   * - routing, drc, lvs
+     - 6 of 6, 3 of 3 (126 of 630 windows, 258 rules), 7 of 7
+   * - equiv, rtl, gatesim
+     - 6 of 6, 7 of 7 (24 of 75,659 compare points on random cycles), 24 of 24
+   * - bench, coverage, mutants
+     - 16 of 16, lines 100% and branches 99.34%, 28 of 30 and 18 of 20 caught
+   * - size
+     - 98,907 cells without buffers and ties (at most 147,000)
+
+``runs/signoff.csv`` holds the run's figures.
 
