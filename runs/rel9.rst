@@ -228,3 +228,4 @@ Excerpts of its report:
 
 ``runs/signoff.csv`` holds the run's figures.
 
+A run with the release bars (``--release``, commit cd2b671 in a clone on the same build folder) was started after it and stopped at the session's landing, after its routing check: every check it had reached passed, and exceptions, clocks, constrained, sdc, goals and record had not run, so the release bars are not judged.
