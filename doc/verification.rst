@@ -258,7 +258,8 @@ Mutant survivors
 ----------------
 
 The sign-off tool's mutant check is run on the default draw (in CI) and with ``--seed 2``.
-The table lists the survivors of both draws on the present RTL and bench (commit ff443eb), from ``signoff run signoff/sundew_enc.toml --only coverage,mutants`` (default draw) and ``--only mutants --seed 2``.
+The table lists the survivors of the default draw on release 1.1's RTL and bench, from the whole sign-off of run rel9 (commit cec61e8), and of ``--only mutants --seed 2`` on the RTL and bench of commit ff443eb (release 1.0 before SET_DF).
+The default draw's survivors are the same four mutants as on commit ff443eb, at the lines of the present RTL.
 The default draw catches 28 of 30 mutants over all modules and 18 of 20 in control logic, with one more of each proved equivalent.
 ``--seed 2`` catches 29 of 30 and 20 of 20, with one control mutant set aside by the tool's rule for RAM idle pins and scan mode.
 Both runs pass the check (2 of 2 items), which allows some survivors, and each survivor is kept for the reason given.
@@ -270,9 +271,9 @@ One of them was ``--seed 2``'s bit 4 of an IP length byte at lane 34 stuck at 0 
 
    * - mutant
      - why no port-level test sees it
-   * - ``enc_pipe_pkg.sv:127``, one group-generate term inverted in the adder that forms the fragment decision (default draw, survivor 29)
+   * - ``enc_pipe_pkg.sv:131``, one group-generate term inverted in the adder that forms the fragment decision (default draw, survivor 30)
      - The term is the generate of bits 9 to 12 at the second level of the 17-bit prefix adder that sums P - MTU and L - O. It reaches only the carry into bit 13, and only when no carry comes up from bits 0 to 8 through bits 9 to 12. Flipping bit 13 alone changes the decision only for a sum of 0 or 8,192, and because L - O is at most 128, both sums always carry out of bit 8 through bits 9 to 12. An exhaustive run of the adder function for L - O from 20 to 128 and sums within 300 of 0 and of 8,192 found no difference. The MTU edges send 192 packets at MTU - 1, MTU and MTU + 1, and by the argument above none of them can kill it.
-   * - ``enc_pipe_pkg.sv:197``, ``packet_left <= room`` stuck at 0 in the next-fragment end test (default draw, survivor 8)
+   * - ``enc_pipe_pkg.sv:230``, ``packet_left <= room`` stuck at 0 in the next-fragment end test (default draw, survivor 8)
      - The term is used when a fragment's frame ends in its first beat. That frame is O + 20 + F bytes (IPv4) or O + 48 + F bytes (IPv6), so F is then at most the room of the next fragment's first beat, 64 - (O + 20) or 64 - (O + 48), and the other term of the OR is already true.
    * - ``enc_clock_gate.sv:13``, the reset term of the gates of the fine rotator stage and of one skid-queue entry's data (default draw, survivors 104 and 106, control)
      - These gates feed only data registers without reset, which are written before they are used. Without the reset term they are not clocked during reset, which no output shows.
