@@ -3,7 +3,7 @@ Sundew-ENC interface
 
 This document describes what is seen at the ports and registers of ``sundew_enc`` in release 1.1.
 It is written so that the block can be verified from it alone.
-The packet function itself (templates, lengths, fragmentation and checksums) is described in the plan, section "Encapsulation and fragmentation", and the reference model follows both (``model/`` with ``eco/02_model.patch`` applied).
+The packet function itself (templates, lengths, fragmentation and checksums) is described in the plan, section "Encapsulation and fragmentation", and the reference model follows both (``model/``).
 
 Clocks and resets
 -----------------

@@ -53,7 +53,7 @@ After 300 idle cycles the bench writes profile 0, tunnel 5 (template 3, MTU 1500
 Watching starts in the middle of the first cycle, once both clocks have had one rising edge in reset, so it covers the rest of the reset as well as everything after it.
 In the middle of every ``clk`` cycle the bench samples these outputs and counts any X or Z bit: ``tm_ready``, ``mac_valid``, ``mac_sop``, ``mac_eop``, ``mac_err``, ``mac_subport``, ``mac_nbytes``, ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_bresp``, ``axil_arready``, ``axil_rvalid``, ``axil_rresp`` and ``scan_out``.
 Every output is one check item.
-Four more items cover the traffic: all 16 writes answered OKAY, the ID read returns 0x53450001 with OKAY (0x53450002 in release 1.1's copy, ``eco/04_fourstate.patch``), both beats are taken within 100 cycles, and exactly one frame of 134 bytes (34 header and 100 packet bytes) leaves with no ``mac_err``.
+Four more items cover the traffic: all 16 writes answered OKAY, the ID read returns 0x53450002 with OKAY, both beats are taken within 100 cycles, and exactly one frame of 134 bytes (34 header and 100 packet bytes) leaves with no ``mac_err``.
 Every wait is bounded, so a stuck handshake ends as a failed item and not as a hang.
 
 Scan shift simulation
