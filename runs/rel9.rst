@@ -228,4 +228,7 @@ Excerpts of its report:
 
 ``runs/signoff.csv`` holds the run's figures.
 
-A run with the release bars (``--release``, commit cd2b671 in a clone on the same build folder) was started after it and stopped at the session's landing, after its routing check: every check it had reached passed, and exceptions, clocks, constrained, sdc, goals and record had not run, so the release bars are not judged.
+A first run with the release bars (``--release``, commit cd2b671 in a clone on the same build folder) was stopped at a session's landing, after its routing check, with every check it had reached passed.
+The release bars were then run in full at commit 0cd35b8 (only documents and the sign-off record changed since cec61e8), on the same build folder, with 14 jobs: ``signoff run signoff/sundew_enc.toml --release -j 14`` ended ``SIGNOFF PASS``, 29 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults), in 63 min.
+Its record check compared the run's 16 figures with ``runs/signoff.csv`` and passed; setup +17.8 ps and hold +2.9 ps are the same as above.
+The exceptions check, the last to end, ended 63 min into the run, against 46 min in the ``--record`` run.

@@ -9,6 +9,7 @@ The block is one flat level, `sundew_enc`, with 12 SRAM macros (eight `fakeram_2
 ## Status
 
 **Release 1.1 is signed off: `SIGNOFF PASS`** (run rel9; `signoff run signoff/sundew_enc.toml --record` at commit cec61e8, 28 checks passed, none open).
+The release bars pass too: `signoff run signoff/sundew_enc.toml --release` at commit 0cd35b8 on rel9's build ended `SIGNOFF PASS`, 29 checks passed, its record check matching `runs/signoff.csv` (record `runs/rel9.rst`).
 The locked limits give the block 2% of static IR drop per rail, its share of the specification's 3%, with 1% kept for the chip's path (`doc/plan.rst`, "IR drop").
 Rel9 reads VDD 1.92% (13.5 mV) and VSS 1.40% (9.8 mV) at the bench's 50.0 mW, within that 2%.
 Release 1.0 (commit e036fc7, run rel7) was signed off under the earlier 3% limit and reads VDD 2.29% and VSS 2.03%, over the 2% share; release 1.1 replaces it.
