@@ -258,10 +258,11 @@ Mutant survivors
 ----------------
 
 The sign-off tool's mutant check is run on the default draw (in CI) and with ``--seed 2``.
-The table lists the survivors of the default draw on release 1.1's RTL and bench, from the whole sign-off of run rel9 (commit cec61e8), and of ``--only mutants --seed 2`` on the RTL and bench of commit ff443eb (release 1.0 before SET_DF).
+The table lists the survivors of the default draw on release 1.1's RTL and bench, from the whole sign-off of run rel9 (commit cec61e8), and of ``signoff run signoff/sundew_enc.toml --only mutants --seed 2`` on the same RTL and bench (run at commit 0cd35b8, whose RTL and bench are cec61e8's).
 The default draw's survivors are the same four mutants as on commit ff443eb, at the lines of the present RTL.
 The default draw catches 28 of 30 mutants over all modules and 18 of 20 in control logic, with one more of each proved equivalent.
-``--seed 2`` catches 29 of 30 and 20 of 20, with one control mutant set aside by the tool's rule for RAM idle pins and scan mode.
+``--seed 2`` catches 29 of 30 over all modules and 19 of 20 in control logic, with none proved equivalent.
+On the RTL of commit ff443eb (release 1.0 before SET_DF) the same seed caught 29 of 30 and 20 of 20, with one control mutant set aside by the tool's rule for RAM idle pins and scan mode; the plan's new members changed the draw, which now takes a bit of a queue entry's stored plan (survivor 98).
 Both runs pass the check (2 of 2 items), which allows some survivors, and each survivor is kept for the reason given.
 Survivors of earlier RTL versions or benches that are not drawn or are caught now are not listed.
 One of them was ``--seed 2``'s bit 4 of an IP length byte at lane 34 stuck at 0 in the header builder (``enc_header_build.sv:301``), which the long packets of the offset sweep now catch in ``frag_lanes``.
@@ -277,6 +278,8 @@ One of them was ``--seed 2``'s bit 4 of an IP length byte at lane 34 stuck at 0 
      - The term is used when a fragment's frame ends in its first beat. That frame is O + 20 + F bytes (IPv4) or O + 48 + F bytes (IPv6), so F is then at most the room of the next fragment's first beat, 64 - (O + 20) or 64 - (O + 48), and the other term of the OR is already true.
    * - ``enc_clock_gate.sv:13``, the reset term of the gates of the fine rotator stage and of one skid-queue entry's data (default draw, survivors 104 and 106, control)
      - These gates feed only data registers without reset, which are written before they are used. Without the reset term they are not clocked during reset, which no output shows.
+   * - ``enc_skid_queue.sv:161``, bit 22 of the stored plan of entry 2 of subport 2's skid queue stuck at 1 (``--seed 2``, survivor 98, control)
+     - Bit 22 is the first beat descriptor's ``hdr`` flag. The plan unit builds both of its first-beat descriptors (plain and fragmented) with ``hdr`` set to the constant 1, so every plan write stores 1 there, the value the mutant forces. It acts only through the head descriptor of a start beat whose plan-ready bit is set, which follows a plan write into that entry (the frame engine's other uses of the head descriptor's ``hdr`` are masked by its start-send and active terms), so the value before the first write does not matter either. This is reasoning from the RTL; no formal proof was run, and the tool did not prove the mutant equivalent.
    * - ``enc_stats.sv:85``, bit 28 of one counter's increment stuck at 0 (``--seed 2``, survivor 11)
      - It shows only after 2^28 frames on one subport. The counters are read-only and cleared only by ``rst_n``, so no run can start them near that value.
 
