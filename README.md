@@ -89,7 +89,7 @@ The release 1.1 figures are from run rel9 (flow inputs of commit 086f05a, placem
 - The header-cache clock lead is set by a fixed chain of four buffers, chosen from rel8's slacks, and is not worked out again from both slacks in each run (R5.2). Rel9's worst setup endpoint (+17.8 ps) is still a header-cache address pin.
 - The port register step after the tree calls procedures of sign-off's SDC library outside its documented interface, so a new version of that library can stop the tree stage.
 - CI places without the routability and timing loops (`CI_PLACE_SETTINGS`, `doc/own_checks.rst`), so its checks judge structure, not wire length or timing. The flow's own placement runs only in `make`.
-- Mutant survivors that no port-level test sees are explained in `doc/verification.rst` (28 of 30 caught, 18 of 20 in control logic).
+- Mutant survivors that no port-level test sees are explained in `doc/verification.rst` (28 of 30 caught, 18 of 20 in control logic; with `--seed 2`, 29 of 30 and 19 of 20).
 - The bench checks the AXI access bound at 48 `clk` cycles, looser than the interface's 24, and applies `rst_axi_n` only four `clk_axi` cycles after a table write's handshake (`doc/verification.rst`).
 - Synthesis hashes the whole of `design.json`, so a change to the bench's runs there redoes synthesis and every stage after it, although the netlist does not change. For that reason rel9's clone kept `design.json` without the run `test=illegal_profile`; the flow read the same RTL files, and sign-off ran the committed bench list.
 - ECO 1's scripts work on rel7's database and 1.0's synthesized netlist (`ECO_PICK_DRIVERS`), so they run at commit 7dabb14 only.
